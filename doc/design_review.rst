@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through it and reported only faults they
+could show. The table keeps each finding, the fix that went into the plan,
+and the test or run that covers it. Run names are those of the testbench
+(``+test=NAME``) and of the layout flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With flit slot ``8c + f`` in bank ``(8c + f) mod 12``, every head
+       lands in bank 0, 4 or 8. One-flit fanout-4 packets need five accesses
+       each on those three banks, so ingress tops out near 0.6 flits a cycle
+       against 0.95.
+     - high
+     - Cells are numbered (``k``, ``j``). Flit ``f`` goes to bank
+       ``(j + f) mod B`` at row ``8k + f``, which is one to one for every
+       ``B`` from 10 to 16 and spreads heads over all banks.
+     - ``workload`` and ``fanout4_single`` runs; the bank-map bench over
+       every slot for ``B`` = 10 to 16
+   * - 2
+     - Reads of one multicast head served one branch a cycle. A lone packet
+       with mask 0xFF leaves the last branch at cycle 15 against a limit of
+       12.
+     - high
+     - Each bank arbiter grants, with its round-robin winner, every other
+       read of the same row. All crossbar slices take that word.
+     - ``latency`` run, masks up to 0xFF, worst branch reported
+   * - 3
+     - With writes first, a reader right behind two interleaved VC write
+       streams loses every other cycle and runs at half rate.
+     - medium
+     - A read beats a newly arriving write. The write waits one cycle and
+       then goes first. A flit counts as written only when its write is done.
+     - ``write_vs_read`` run, reader at full rate asserted
+   * - 4
+     - One head register per VC and a registered descriptor read let a VC
+       start a packet only every other cycle.
+     - medium
+     - A head and a next register per VC, both filled by one read of a
+       two-descriptor word.
+     - ``write_vs_read`` run, one-flit unicast stream on one VC at one flit
+       a cycle
+   * - 5
+     - The plan said the cell pool binds under unicast stalls. One branch's
+       16-slot VC queue stops that VC's credits everywhere long before.
+     - medium
+     - Statement corrected. Per-VC queue regions kept, so the escape VC has
+       its own queue at every branch.
+     - ``pool_reserve`` run: VCs 1 to 3 stalled on every branch until the
+       pool is at its reserves, VC 0 still moving
+   * - 6
+     - Clock gates closed during reset leave synchronously reset flops
+       unreset. An idle branch's credit counter keeps a power-up value and
+       overruns the downstream buffer.
+     - high
+     - Every clock gate is open while its domain is in reset.
+     - four-state reset simulation of the netlist; gate-level bench runs
+       from random and all-ones starts
+   * - 7
+     - A synchronized ``hresetn`` releases the slave two edges late, so the
+       first AHB transfer after reset is lost. Initial credits sent early by
+       a partner are dropped while the block is still in reset.
+     - high
+     - ``hresetn`` is a synchronous reset timed on ``hclk``. Initial credits
+       go out no sooner than four cycles after reset release, on
+       ``in_credit`` and from the downstream ports.
+     - ``fabric_reset`` run (access in the first cycle after reset);
+       ``core_reset`` run (credits at the earliest legal cycle)
+   * - 8
+     - The two halves of the register handshake reset separately. A fabric
+       reset in mid-write can tear a value, and a core reset during a read
+       can stall the fabric bus.
+     - high
+     - Each domain's reset state crosses to the other. Both halves are held
+       in reset while either domain is. Held data has no reset. Core-side
+       accesses get ERROR while the core is in reset.
+     - ``fabric_reset``, ``core_reset`` and ``both_resets`` runs, each reset
+       in every cycle of a crossing transfer, from random start states
+   * - 9
+     - A head with mask 0 gets a reference count of 0, so its cell is
+       either reused while late body flits arrive or never freed.
+     - medium
+     - The count is the mask's population plus one. Ingress drops its own
+       reference when the tail is written. Mask 0 is a link error.
+     - ``errors`` run: mask-0 packet with idle cycles between flits, then
+       reuse of the whole pool
+   * - 10
+     - Registering write data beside each bank would need about 12,000 hold
+       buffers, near 14% of cell area against the 10% limit.
+     - medium
+     - Write data runs straight from the write bus to the banks.
+     - hold-buffer share measured on the routed design
+   * - 11
+     - Per-bank write hold registers bring back the hold-critical SRAM pins
+       that finding 10 removed. A write W0 for bank 3 that loses to a read
+       in cycle t must still be written in t + 1, while the write bus
+       already carries W1 for bank 4, so W0's 128 bits are kept somewhere.
+       Kept beside each bank, that is 12 x 128 flops with short paths into
+       SRAM pins.
+     - medium
+     - A held write always goes first in the next cycle, so only one write
+       is held in the whole block at a time. Ingress keeps the previous
+       write in one register and drives it on a second write bus. Each bank
+       selects one of the two buses and keeps only a one-bit held flag.
+     - ``write_vs_read`` run (writes that lose and go next cycle, checked
+       data); hold-buffer share on the routed design
