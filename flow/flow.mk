@@ -1,0 +1,111 @@
+# Layout flow of mcr, one script a stage, each from the checkpoint of the stage before.
+# Needs tools/tools.mk (LAYOUT_RUN, LAYPNR, content_stamp) and the synthesized netlist.
+
+FLOW_DIR = build/flow
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
+FLOW_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail
+
+# Eight threads on eight fixed cores, the same for every run, so that run times compare
+FLOW_THREADS = 8
+FLOW_CPUS ?= 7-14
+
+# The scripts take their folders and inputs from these, and fall back on the same paths without them
+FLOW_ENVIRONMENT = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SYNTH_SDC))
+
+PLACED_DEF = $(FLOW_DIR)/place_detail.def
+PLACED_NETLIST = $(FLOW_DIR)/place_detail.v
+
+.PHONY: flow floorplan pdn scan_swap place_global scan_stitch place_detail flow-ci flow-check flow-check-fails \
+  flow-stage-checks-fail flow-picture
+
+flow: place_detail
+$(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
+
+# A stage reruns when its script, the settings, the checkpoint before it or the other files it reads
+# change in content, or the command that runs it does.
+# $(call flow_stage,STAGE,INPUTS) makes its content stamp and the rule that runs it.
+define flow_stage
+$(FLOW_DIR)/$(1).inputs: private THREADS = $(FLOW_THREADS)
+$(FLOW_DIR)/$(1).inputs: content_check $(2) flow/$(1).tcl $(FLOW_SETTINGS)
+	$$(call content_stamp,flow/$(1).tcl $(FLOW_SETTINGS) $(2),$$(LAYOUT_RUN) $$(shell $$(LAYPNR) --version))
+
+$(FLOW_DIR)/$(1).odb: private THREADS = $(FLOW_THREADS)
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$$(call flow_run,$(1))
+endef
+
+# A stage writes its .odb, .def and reports. The log keeps everything, and the lines that matter are
+# repeated with the stage's run time.
+define flow_run
+@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+@rm -f $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def
+@start=$$(date +%s); \
+$(FLOW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1; status=$$?; \
+seconds=$$(( $$(date +%s) - start )); \
+grep -h -E '^(FLOW-FAIL|utilization|outline|bank row|macros|supplies|grid|scan|timing|placement|congestion)' $(FLOW_DIR)/logs/$(1).log; \
+echo "$(1) $$seconds s" > $(FLOW_DIR)/reports/$(1).time; \
+if [ $$status -ne 0 ] || [ ! -s $(FLOW_DIR)/$(1).odb ]; then \
+  tail -30 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed after $$seconds s"; rm -f $(FLOW_DIR)/$(1).odb; exit 1; fi; \
+echo "$(1): $$seconds s"
+endef
+
+$(eval $(call flow_stage,floorplan,$(SYNTH_NETLIST) $(SYNTH_SDC)))
+$(eval $(call flow_stage,pdn,$(FLOW_DIR)/floorplan.odb))
+$(eval $(call flow_stage,scan_swap,$(FLOW_DIR)/pdn.odb $(SYNTH_SDC)))
+$(eval $(call flow_stage,place_global,$(FLOW_DIR)/scan_swap.odb $(SYNTH_SDC)))
+$(eval $(call flow_stage,scan_stitch,$(FLOW_DIR)/place_global.odb $(SYNTH_SDC)))
+$(eval $(call flow_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb $(SYNTH_SDC)))
+
+$(FLOW_DIR)/place_detail.def $(FLOW_DIR)/place_detail.v: $(FLOW_DIR)/place_detail.odb
+	@test -s $@
+
+# Floorplan check
+# Holds the placed design and the settings to the floorplan and scan targets. flow-check-fails shows that it
+# fails on altered copies of the DEF: one bank turned, one ingress pin moved to the east edge.
+FLOW_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+  --start-def $(FLOW_DIR)/scan_swap.def
+
+flow-check: $(PLACED_DEF) $(FLOW_DIR)/scan_swap.odb
+	$(FLOW_CHECK) --def $(PLACED_DEF)
+
+flow-check-fails: $(PLACED_DEF) $(FLOW_DIR)/scan_swap.odb
+	@mkdir -p $(FLOW_DIR)/altered
+	python3 scripts/check_floorplan.py --alter turn_bank $(PLACED_DEF) $(FLOW_DIR)/altered/turned_bank.def
+	python3 scripts/check_floorplan.py --alter move_ingress_pin $(PLACED_DEF) $(FLOW_DIR)/altered/moved_pin.def
+	@for case in turned_bank:macro_orientation moved_pin:pin_sides; do \
+	  name=$${case%%:*}; item=$${case##*:}; \
+	  $(FLOW_CHECK) --def $(FLOW_DIR)/altered/$$name.def > $(FLOW_DIR)/altered/$$name.out 2>&1; status=$$?; \
+	  grep -E '^FAIL' $(FLOW_DIR)/altered/$$name.out; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$item" $(FLOW_DIR)/altered/$$name.out; then \
+	    echo "flow-check-fails: the check did not fail $$item on $$name.def (exit $$status)"; exit 1; fi; \
+	  echo "flow-check-fails: $$name.def fails $$item, as it must"; \
+	done
+
+# Stage checks
+# Every stage stops on a constraint that names nothing and on an unconstrained endpoint. Two altered
+# copies of the constraints show it at the floorplan: one without the egress output delays, one with an
+# exception on a port that does not exist.
+flow-stage-checks-fail: private THREADS = $(FLOW_THREADS)
+flow-stage-checks-fail: $(SYNTH_NETLIST) $(SYNTH_SDC)
+	@mkdir -p $(FLOW_DIR)/altered
+	grep -v -E '^set_output_delay .*egress_flits' $(SYNTH_SDC) > $(FLOW_DIR)/altered/unconstrained.sdc
+	{ cat $(SYNTH_SDC); echo 'set_false_path -to [get_ports no_such_port]'; } > $(FLOW_DIR)/altered/unmatched.sdc
+	@if cmp -s $(SYNTH_SDC) $(FLOW_DIR)/altered/unconstrained.sdc; then echo "flow-stage-checks-fail: no egress output delay to remove"; exit 1; fi
+	@for case in "unconstrained:unconstrained endpoints" "unmatched:constraints name objects"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  $(FLOW_ENVIRONMENT) FLOW_SDC=$(abspath $(FLOW_DIR))/altered/$$name.sdc FLOW_BUILD=$(abspath $(FLOW_DIR))/altered/$$name \
+	    taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/floorplan.tcl > $(FLOW_DIR)/altered/$$name.log 2>&1; status=$$?; \
+	  grep -m 1 FLOW-FAIL $(FLOW_DIR)/altered/$$name.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FLOW-FAIL: .*$$message" $(FLOW_DIR)/altered/$$name.log; then \
+	    echo "flow-stage-checks-fail: the floorplan did not stop on $$name.sdc (exit $$status)"; exit 1; fi; \
+	  echo "flow-stage-checks-fail: the floorplan stops on $$name.sdc, as it must"; \
+	done
+
+flow-ci: flow-check flow-check-fails flow-stage-checks-fail
+
+# Picture of a stage's DEF, drawn by OpenROAD without a display
+FLOW_PICTURE_STAGE ?= place_detail
+flow-picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$(FLOW_PICTURE_STAGE) $(FLOW_ENVIRONMENT) openroad -no_splash -exit flow/picture.tcl \
+	  > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@echo "picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).png"

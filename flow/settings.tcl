@@ -1,0 +1,120 @@
+# Layout settings of mcr, by stage
+
+# Design and paths
+set design mcr
+set flow_dir [file normalize [file dirname [info script]]]
+set repo_dir [file dirname $flow_dir]
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$repo_dir/build/flow"}]
+set synth_netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$repo_dir/build/synth/mcr.v"}]
+set func_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$repo_dir/constraints/func.sdc"}]
+set threads 8
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L SL R} { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set bank_master fakeram_256x128
+set queue_master fakeregfile_32x46
+set macro_lefs [list $lef_dir/$bank_master.lef $lef_dir/$queue_master.lef]
+
+# Slow corner, every threshold flavour that synthesis may use, macros last
+set slow_libs {}
+foreach vt {LVT SLVT RVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend slow_libs [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+    }
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/$bank_master.lib $lib_dir/$queue_master.lib
+
+# Cells that repair may not pick: the kit's thin drives, every flop, latch and clock gate, which only
+# synthesis and the scan swap choose, and RVT, which synthesis keeps for the clock gate wrapper alone
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* DHL* DLL* ICG* *_ASAP7_75t_R}
+set tap_master TAPCELL_ASAP7_75t_L
+set buffer_master BUFx4f_ASAP7_75t_L
+set port_buffer_master BUFx2_ASAP7_75t_L
+set clock_ports {clk hclk}
+
+# Routing layers
+# M8 and M9 carry only the power mesh, so signals and clocks stop at M7.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Floorplan: outline
+# Sized once, at the first synthesis of the full RTL, for 48% starting utilization counted as standard
+# cells with their scan twins plus macros over the core. That netlist held 58,130 cells of 7,935.9 um2
+# (LEF sizes); the scan twins add 646.6 um2 and the 20 macros 17,670.9 um2, 26,253.3 um2 in all, so
+# the core needs 26,253.3 / 0.48 = 54,694 um2. A 3:2 die with 2.16 um margins then has a core 190.23 um
+# tall, rounded to 705 rows (190.35 um), and 287.712 um wide (5,328 sites). That core is 54,766 um2, for
+# 47.9%, and the die 292.032 x 194.670 um, an aspect of 1.5001. floorplan.tcl prints the count again on
+# every run.
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set core_margin 2.16
+set core_width 287.712
+set core_height 190.35
+set target_utilization 0.48
+set utilization_tolerance 0.03
+
+# Floorplan: bank row
+# Each mirrored pair (MY, then R0) shares one pin channel, and the pairs stand back to back. See
+# floorplan.tcl for the channel count.
+set channel_width 6.72
+set bank_halo_x 1.08
+set bank_halo_y 1.08
+set queue_halo 1.08
+
+# Floorplan: taps
+set tap_distance 25
+
+# Floorplan: pins
+# The north and south strips are cut into four branch segments each across the bank row's width.
+set pin_min_distance 2
+set pin_corner_avoidance 2.16
+
+# Power grid
+# Rails on M1 and M2 follow the rows. Straps climb M5, M6 and M7, and the M8 and M9 mesh carries power alone.
+# Block supply pins are on M9.
+set rail_width 0.018
+set rail_pitch 0.54
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 0.288 pitch 10.8 offset 1.5}
+set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
+
+# Via cut pitches above M6. The default arrays break the deck's V6 spacing and the M8-M9 via rule.
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis. These are the extraction
+# rules' values, in the units of the platform's setRC.tcl.
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains 16
+set scan_enable_port scan_en
+set scan_mode_port scan_mode
+set scan_in_port scan_in
+set scan_out_port scan_out
+# The reset synchronizer's stages stay plain flops, so that reset reaches the core in every mode.
+set non_scan_patterns {u_reset_sync.*}
+set scan_enable_fanout 24
+# First stages of the mcr_sync instances, which no chain may end on
+set sync_first_stage_patterns {*_sync.stage1*}
+
+# Placement
+set place_density 0.60
+# Units whose registers are laid out west of the bank row before placement, in bands from north to south
+# below a corner kept for the configuration registers and the clock crossings. Admission reads its caps
+# from the configuration above it, the replicator and the free map meet ingress, whose band falls level
+# with the top of the bank row where the write bus starts, and the reclaimer, the largest, takes the rest.
+set west_units {u_admission u_replicator u_free_map u_ingress u_reclaimer}
+set config_corner_height 32.4
+set report_path_count 20

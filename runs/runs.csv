@@ -1,0 +1,8 @@
+run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,overflow,drc_count,area_um2,change
+1,"58,130 cells, 8,869 flops",place_detail,30.4,0.0,12.9,0,not run,27041,first full netlist; outline sized from it
+2,"58,130 cells, 8,869 flops","place_global, stopped",,,,,not run,,"region guides for the branches, the channels and the west units"
+3,not recorded,place_detail,-10.5,-16.2,12.2,0,not run,not recorded,port and arbiter registers anchored instead of regions
+4,"56,758 cells, 8,845 flops",place_detail,15.0,0.0,12.2,0,not run,27016,descriptor queues moved to the east end of their segments
+5,"56,758 cells, 8,845 flops",place_detail,21.0,0.0,8.7,0,not run,not recorded,west units laid out west of the row in bands ordered by a quick placement
+6,"56,758 cells, 8,845 flops",place_detail,21.7,0.0,8.8,0,not run,26876,bands in data-flow order; inferred clock gates take SE from scan_en
+7,"56,255 cells, 8,845 flops",place_detail,-19.8,-37.4,9.4,0,not run,26968,flow of run 6 on a later netlist of the RTL
