@@ -162,8 +162,8 @@ The reserve rule keeps one cell for every VC that holds none. A VC holds a
 cell from the credit that promises it until the cell is freed. A VC may be
 given a credit only if, after that, every other VC that holds no cell still
 finds a free cell. Because of this, the escape VC is never starved by
-stalled packets of other VCs. There are 32 x ``BANKS`` cells (384 with the
-12 banks).
+stalled packets of other VCs. There are 32 x ``BANKS`` cells (320 with the
+10 banks that the block is built with).
 
 Lowering a cap below a VC's outstanding credits withdraws nothing; the VC
 gets no new credit until its count falls below the new cap.

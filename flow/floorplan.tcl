@@ -66,7 +66,7 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 
 # Bank row
-# Twelve banks stand in one row across the middle, flush with the east edge of the core, as six mirrored
+# The banks stand in one row across the middle, flush with the east edge of the core, as mirrored
 # pairs. The MY bank of a pair has its pins on its east side and the R0 bank on its west side, so each pair
 # shares one pin channel, and the pairs stand back to back with no gap.
 #
@@ -75,7 +75,7 @@ set core_y1 [microns [$core yMax]]
 # eight crossbar slices, four north and four south, so all 256 read nets of a channel leave through both
 # mouths, and the 22 address, enable and clock nets leave through one of them: a density of 278 at the
 # worse mouth. Write data needs no mouth tracks. Each bank's arbiter drives its 128 write-data pins from
-# the new and held write buses, which are shared by all twelve banks, and bit i of every bank sits at the
+# the new and held write buses, which are shared by all the banks, and bit i of every bank sits at the
 # same height (mirroring keeps the pin order), so the buses cross the row on M6 over the banks and drop
 # into each channel. Should the arbiters sit inside their channel, their read rows, requests and grants
 # (48 nets a mouth) replace the 22 control nets, for 304.
@@ -86,17 +86,18 @@ set core_y1 [microns [$core yMax]]
 # margin that the channel does not count on. The halos leave 4.56 um of rows in each channel for the two
 # banks' hold buffers (276 inputs, up to five BUFx2 each, 101 um2) and their arbiters.
 set banks [macros_of $bank_master]
-if {[llength $banks] != 12} {
-    flow_fail "found [llength $banks] instances of $bank_master, the floorplan holds 12"
+if {[llength $banks] != $bank_count || $bank_count % 2 != 0} {
+    flow_fail "found [llength $banks] instances of $bank_master, the floorplan holds $bank_count in pairs"
 }
+set pair_count [expr {$bank_count / 2}]
 set bank_master_db [[ord::get_db] findMaster $bank_master]
 set bank_width [microns [$bank_master_db getWidth]]
 set bank_height [microns [$bank_master_db getHeight]]
-set row_width [expr {12 * $bank_width + 6 * $channel_width}]
+set row_width [expr {$bank_count * $bank_width + $pair_count * $channel_width}]
 set row_x0 [expr {$core_x1 - $row_width}]
 set row_y0 [snap_down [expr {$core_y0 + ($core_height - $bank_height) / 2}]]
 set bank_x {}
-for {set pair 0} {$pair < 6} {incr pair} {
+for {set pair 0} {$pair < $pair_count} {incr pair} {
     set x [expr {$row_x0 + $pair * (2 * $bank_width + $channel_width)}]
     lappend bank_x $x MY [expr {$x + $bank_width + $channel_width}] R0
 }

@@ -7,7 +7,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Anchors
-# The four branches of a strip see the same twelve banks, and the twelve arbiters the same eight branches,
+# The four branches of a strip see the same banks, and every arbiter the same eight branches,
 # so wire length alone does not tell the placer which segment or channel each belongs in: a first run put
 # most of branch 7's registers, its egress register among them, in the north strip, and every arbiter
 # above the middle banks. Regions cannot hold them, because the tool closes each region to all cells outside

@@ -16,6 +16,8 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L SL R} { string cat $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set bank_master fakeram_256x128
+# The RTL's BANKS, chosen by trial synthesis
+set bank_count 10
 set queue_master fakeregfile_32x46
 set macro_lefs [list $lef_dir/$bank_master.lef $lef_dir/$queue_master.lef]
 
@@ -45,19 +47,19 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Floorplan: outline
-# Sized once, at the first synthesis of the full RTL, for 48% starting utilization counted as standard
-# cells with their scan twins plus macros over the core. That netlist held 58,130 cells of 7,935.9 um2
-# (LEF sizes); the scan twins add 646.6 um2 and the 20 macros 17,670.9 um2, 26,253.3 um2 in all, so
-# the core needs 26,253.3 / 0.48 = 54,694 um2. A 3:2 die with 2.16 um margins then has a core 190.23 um
-# tall, rounded to 705 rows (190.35 um), and 287.712 um wide (5,328 sites). That core is 54,766 um2, for
-# 47.9%, and the die 292.032 x 194.670 um, an aspect of 1.5001. floorplan.tcl prints the count again on
-# every run.
+# Sized once, at the first synthesis of the full RTL with the chosen bank count (10), for 48% starting
+# utilization counted as standard cells with their scan twins plus macros over the core. That netlist held
+# 51,113 cells of 7,075.7 um2 (LEF sizes); the scan twins add 611.8 um2 and the 18 macros 14,862.0 um2,
+# 22,549.5 um2 in all, so the core needs 22,549.5 / 0.48 = 46,978 um2. A 3:2 die with 2.16 um margins then
+# has a core 176.25 um tall, rounded to 653 rows (176.31 um), and 266.652 um wide (4,938 sites). That core
+# is 47,013 um2, for 48.0%, and the die 270.972 x 180.630 um, an aspect of 1.5001. floorplan.tcl prints
+# the count again on every run.
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set core_margin 2.16
-set core_width 287.712
-set core_height 190.35
+set core_width 266.652
+set core_height 176.31
 set target_utilization 0.48
 set utilization_tolerance 0.03
 

@@ -1,5 +1,5 @@
 module mcr #(
-  parameter BANKS = 12
+  parameter BANKS = 10
 ) (
   input          clk,
   input          rst_n,

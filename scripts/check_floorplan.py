@@ -34,7 +34,7 @@ def read_settings(path):
                 values[name] = float(text)
             else:
                 values[name] = text
-    needed = ["core_width", "core_height", "core_margin", "target_utilization", "utilization_tolerance",
+    needed = ["bank_count", "core_width", "core_height", "core_margin", "target_utilization", "utilization_tolerance",
               "channel_width", "bank_halo_x", "bank_halo_y", "queue_halo", "signal_layers", "clock_layers",
               "scan_chains", "scan_enable_fanout", "non_scan_patterns", "sync_first_stage_patterns"]
     missing = [name for name in needed if name not in values]
@@ -247,8 +247,9 @@ def check_macros(report, design, masters, core, settings):
     faults = []
     banks = macros(design, BANK)
     queues = macros(design, QUEUE)
-    if len(banks) != 12 or len(queues) != 8:
-        faults.append("%d banks and %d queues, not 12 and 8" % (len(banks), len(queues)))
+    wanted_banks = int(settings["bank_count"])
+    if len(banks) != wanted_banks or len(queues) != 8:
+        faults.append("%d banks and %d queues, not %d and 8" % (len(banks), len(queues), wanted_banks))
         report.item("macro_orientation", faults, "")
         return None
     boxes = {name: box_of(design, masters, name) for name in banks + queues}
@@ -283,8 +284,8 @@ def check_macros(report, design, masters, core, settings):
     for name in queues:
         if design["components"][name]["orient"] != "N":
             faults.append("queue %s is %s, not R0" % (name, design["components"][name]["orient"]))
-    report.item("macro_orientation", faults, "six MY-R0 pairs with %.2f um channels from x %.3f to %.3f, "
-                "4 queues north and 4 south, all fixed" % (settings["channel_width"], row_x0, row_x1))
+    report.item("macro_orientation", faults, "%d MY-R0 pairs with %.2f um channels from x %.3f to %.3f, "
+                "4 queues north and 4 south, all fixed" % (len(banks) // 2, settings["channel_width"], row_x0, row_x1))
     return {"row": (row_x0, row_y0, row_x1, row_y1), "boxes": boxes, "banks": banks, "queues": queues}
 
 
