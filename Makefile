@@ -1,0 +1,50 @@
+# Polokwane-MCR build. The tool commands live in tools/tools.mk; this file names stages and checks.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+include tb/tb.mk
+include tools/sim.mk
+
+.PHONY: all early design-files
+
+all: synth equiv equiv-placed early
+
+# Constraints and taps before routing: on the placed DEF once the layout gives PLACED_DEF, else on the netlist
+SIGNOFF_CONFIG = signoff/mcr.toml
+EARLY_INPUT = $(or $(PLACED_DEF),$(SYNTH_NETLIST))
+
+early: design-files $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+# design.json must list exactly the files of rtl/mcr.f, in its order
+design-files:
+	@python3 -c 'import json, re, sys; \
+	listed = [re.sub(r"(//|#).*", "", line).strip() for line in open("$(RTL_LIST)")]; \
+	listed = [name for name in listed if name]; \
+	stated = json.load(open("design.json"))["files"]; \
+	sys.exit(0) if stated == listed else sys.exit("design.json files differ from $(RTL_LIST): %s against %s" % (stated, listed))'
+
+# Continuous integration
+# The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS = ci-function bench-units flow-ci equiv-placed early
+SIGNOFF_CI_CHECKS = lock,design,bench
+
+.PHONY: ci ci-function
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "CI FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-function: design-files
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/function -j 8

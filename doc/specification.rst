@@ -1,0 +1,487 @@
+Polokwane-MCR specification
+===========================
+
+Polokwane-MCR is the multicast replication buffer of one router tile. It
+takes one virtual cut-through flit stream, stores each packet once in a
+shared buffer, and sends a copy to every branch named in the head flit's
+mask. Each of the eight branches drains its copies at its own pace, and a
+cell goes back to the free pool when the last branch has read it. The block
+ships eight times per die, once in each tile of eight output ports.
+
+The block is one flat level, ``mcr``, in the ASAP7 kit. It holds the flit
+buffer in ``BANKS`` single-port SRAM banks (``fakeram_256x128``) and one
+descriptor queue per branch in a 1R1W register file (``fakeregfile_32x46``).
+What is seen at the ports and registers is given in the interface
+specification (``doc/interface.rst``). This page describes how the block
+does it and derives its main sizes and margins.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock
+     - 941 ps (1.0625 GHz) at SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+   * - Clock uncertainty
+     - 28 ps setup, 8 ps hold
+   * - Fabric clock
+     - 2.5 ns (400 MHz), asynchronous to the core
+   * - Scan shift
+     - 10 ns (100 MHz) on both clocks
+   * - Port budgets
+     - input 425 ps on the ingress link, 470 ps on the branch credits,
+       output 375 ps on the egress links and ingress credits, 1,250 ps each
+       way on AHB-Lite
+   * - Core-clock insertion and skew
+     - at most 350 ps and 80 ps across flops and SRAM clock pins
+   * - Hold buffers
+     - under 10% of cell area
+   * - Idle power
+     - standard-cell idle power at most 15% of full-load power
+   * - SLVT share
+     - at most 28% of cells
+   * - Outline
+     - 3:2, wider than tall, 48% starting utilization
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power only
+   * - Static IR drop
+     - at most 3% per rail, with 5 mW per bank and 1 mW per register file
+   * - Head latency
+     - at most 12 cycles from ingress to every branch without contention
+   * - Throughput
+     - at least 0.95 flits a cycle at ingress under sustained fanout-4 load
+
+Clocks, resets and modes
+------------------------
+
+``clk`` clocks everything but the AHB-Lite slave, which runs on ``hclk``.
+The two clocks are unrelated. The only paths between them are the
+register handshake, each domain's reset state, and ``hresetn`` into a core
+synchronizer. Each of these ends in a two-flop synchronizer (``mcr_sync``)
+or in held data that the receiver loads only after the synchronized request
+or acknowledge, so the crossings are bounded with ``set_max_delay`` of one
+core period and have no hold check.
+
+``rst_n`` is asserted asynchronously through the two stages of
+``mcr_reset_sync`` and released after two ``clk`` edges. These two flops are
+the only ones with an asynchronous reset and stay out of the scan chains,
+because ASAP7 has no scan flop with one. Every other core flop uses the
+synchronized reset synchronously. In ``scan_mode`` the synchronizer is
+bypassed and ``rst_n`` drives the core reset straight from the port.
+``hresetn`` is a synchronous reset on ``hclk``, timed like an AHB-Lite
+input, because the slave must take a transfer in the first cycle after it.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for 16 ``clk`` cycles. The longest thing it must clear
+is a register request that the fabric side may still have in flight: the
+fabric sees the core reset after at most three ``hclk`` edges (7.5 ns), and
+must drop its request before the core's request synchronizer samples again,
+which needs about 9 core cycles. In simulation 4 cycles failed and 6
+passed. 16 cycles (15 ns) leave margin for slow ``hclk`` phases.
+
+``hresetn`` must be low for 4 ``hclk`` cycles (10 ns). The core half of the
+handshake is held in reset by the synchronized fabric reset, which takes
+three core edges. One ``hclk`` cycle already passed in simulation, because
+the held data cannot change for 10 ns and the core applies an access within
+about 3.8 ns of its request.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``scan_mode``
+   * - ``func``
+     - both at speed
+     - 0
+     - 0
+   * - ``shift``
+     - both at 10 ns
+     - 1
+     - 1
+
+Every clock gate is open while its domain is in reset, so that synchronous
+resets see edges. The unit-level gates of the RTL (``mcr_clock_gate``) take
+their test enable from ``scan_mode``. The gates that synthesis adds take it
+from ``scan_en``. Both are open during shift. In capture with ``scan_mode``
+high the synthesized gates follow their functional enable.
+
+Buffer organization
+-------------------
+
+The buffer holds ``32 x BANKS`` cells of eight flits. A cell is numbered by
+the pair (``k``, ``j``), with ``k`` from 0 to 31 and ``j`` from 0 to
+``BANKS - 1``, and stored as the 9-bit value ``{k, j}``. Flit ``f`` of cell
+(``k``, ``j``) sits in bank ``(j + f) mod BANKS`` at row ``8k + f``.
+
+The map is one to one. Within one row group ``k`` the eight flits of cell
+``j`` take rows ``8k`` to ``8k + 7``, one row each, and for a fixed row
+``8k + f`` the banks ``(j + f) mod BANKS`` are distinct for distinct ``j``.
+Heads (``f`` = 0) of the ``BANKS`` cells of a row group therefore sit in
+``BANKS`` different banks, and consecutive flits of a packet move one bank
+a cycle. The writer and every reader walk the banks in the same direction,
+so two streams that collide once tend to stay apart.
+
+Bank count
+~~~~~~~~~~
+
+``BANKS`` is a top-level parameter from 10 to 16. It sets the size of the
+free map, the reclaimer, the bank arbiters and the crossbar. The first full
+synthesis was at 12 banks and the bank count was then set to the value that
+comes nearest to the planned 50,000 cells. The counts are in the run record
+``runs/bank_count.rst``.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Flit banks
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - ``BANKS``
+     - 256 words of 128 bits, single port, read before write
+   * - Descriptor queues
+     - ``fakeregfile_32x46`` (6.08 x 16.8 um)
+     - 8
+     - 4 VCs x 8 words, two 23-bit descriptors a word, written by mask
+
+A descriptor is the cell number (9 bits), ``len`` (3 bits) and the mask (8
+bits). Each branch keeps 16 descriptors per VC at word address
+``{vc, word}``, the even descriptor in the low half and the odd one in the
+high half, with the three spare bits zero. The kit's simulation models of
+both macros OR new data into the old word, and the register file's model
+has the wrong ports, so the project uses its own models (``models/``) with
+the kit's pin names.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Job
+   * - ``mcr_ingress``
+     - 1
+     - Input register at the west edge, per-VC open packet, errors, bank
+       and row of each flit, the write bus and the held write bus, write-done
+       events, ingress release
+   * - ``mcr_admission``
+     - 1
+     - Ingress credits, caps, per-branch queue room, the reserve rule and the
+       free-cell count
+   * - ``mcr_free_map``
+     - 1
+     - One bit per cell, a first-free search and a three-entry list of cells
+       found ahead
+   * - ``mcr_replicator``
+     - 1
+     - Register stage that fans each head out to the branches and to the
+       reclaimer
+   * - ``mcr_reclaimer``
+     - 1
+     - Per-cell reference counts, merge of up to nine releases a cycle, frees
+   * - ``mcr_bank_arbiter``
+     - ``BANKS``
+     - Held write flag, round-robin read with same-row combining, new write,
+       the bank's pins, the grant register
+   * - ``mcr_read_crossbar``
+     - 8
+     - ``BANKS``:1 x 128 AND-OR per branch on the registered grants
+   * - ``mcr_branch``
+     - 8
+     - Descriptor queues with head and next registers, VC arbiter, read
+       sequencer, egress credits, egress register, release, events
+   * - ``mcr_config``
+     - 1
+     - AHB-Lite slave, clock crossing (``mcr_cdc``), core-side registers and
+       counters (``mcr_core_registers``)
+
+A packet moves like this. Admission hands out an ingress credit, at most one
+a cycle. When the head arrives, ingress takes the first cell of the free
+map's list, and the replicator sends the descriptor to every branch in the
+mask and the count (mask population plus one) to the reclaimer. Each flit
+goes out on the write bus one cycle after it arrives and on the held write
+bus the cycle after. A bank whose read side won the first try writes it from
+the held bus. Each branch learns from the write-done events how much of the
+newest packet of each VC has been written, and reads only written flits.
+When a branch has read a packet's tail it releases the cell, and ingress
+releases its own reference once the tail has been written. The reclaimer
+frees the cell at zero, and the free map and then admission see it.
+
+Pipeline
+~~~~~~~~
+
+For an unloaded head sampled at ingress at edge N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - N
+     - Ingress register. VC state, next prefetched cell, bank and row of
+       flit 0, credit check
+   * - N+1
+     - Write bus register (bank written at edge N+2, N+3 if a read won).
+       Replicator register, reclaimer sets the count
+   * - N+2
+     - Held bus register gives the write-done event. Branch descriptor
+       input register
+   * - N+3
+     - Descriptor in the head register, write tracking updated, VC arbiter
+       picks
+   * - N+4
+     - Read request register, bank arbiter grants, bank reads at edge N+5
+   * - N+5
+     - Bank output and registered grant through the crossbar
+   * - N+6
+     - Egress register drives the port. The downstream samples it at N+7
+
+The head therefore leaves every branch in its mask after 7 cycles, against
+the limit of 12. The spare cycles are there for repeater stages on the
+longest wires.
+
+Admission
+~~~~~~~~~
+
+Admission issues at most one credit a cycle, round-robin among the VCs that
+pass the rules of the interface specification. Its free count is the one
+loop that must close in a single cycle: the per-VC compare of the count
+against the reserve, the grant, and the count's update by that grant and by
+the cells freed in the same cycle. Every other input (frees, queue slots)
+arrives through registers a few cycles late, which only makes admission
+stricter. The rules that the protocol models settled are listed in the
+protocol model page (``doc/model.rst``). In the RTL:
+
+* A VC holds no cell when it has no outstanding credit and its reference
+  total is zero. The total rises by the mask population plus one at each
+  head and falls by each release. It reaches zero before the free count
+  rises, which is the safe order.
+* A credit counts against its cap until its head arrives. The arriving head
+  hands its credit back to the cap compare in the same cycle, so one VC can
+  reach one packet a cycle at a cap of 4.
+* A branch's descriptor slot counts as used from the head's arrival until
+  the packet's head flit is on the egress link.
+* The first credit goes out at the fourth edge after reset release.
+
+Reclaimer and free map
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each cell has a 4-bit reference count (at most eight branches plus the
+ingress). Nine release ports (eight branches, one ingress) are decoded per
+cell and counted by a nine-input bit count, so several releases of one cell
+in one cycle all count. A count that reaches zero sends the cell to the free
+map one cycle later and the number of cells freed to admission two cycles
+after that. The free map searches row first for a free cell and moves it to
+a three-entry list whenever the list has room, so the search is out of the
+admission loop.
+
+Bank arbitration and the held write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank arbiter grants, in this order: a write held from the cycle
+before; otherwise the branches' reads, that is the round-robin winner and
+every other read of the same row; and a new write only when no read wants
+the bank. A new write that loses sets the bank's one-bit held flag and is
+written in the next cycle from the held write bus, ahead of everything.
+
+Because a held write always goes first in the next cycle, only one write is
+held in the whole block at any time. Ingress therefore keeps the previous
+write in one register and drives it on the held bus, and each bank selects
+one of the two buses. No write data is registered beside the banks, which
+would put 128 short, hold-critical paths into every bank's pins. Ingress
+counts a write as done when it leaves the held bus, whether it was held or
+not, which costs one cycle of cut-through latency and needs no wire back
+from the banks.
+
+Branch
+~~~~~~
+
+Each branch keeps a head and a next descriptor register per VC, both
+filled by one read of a two-descriptor word, so a VC can start a packet
+every cycle. A descriptor goes straight into the head or next register when
+the queue behind them is empty and no queue read is in flight. The VC
+arbiter picks round-robin among VCs whose head packet has egress credits
+for all its flits. The branch then issues one read a cycle without waiting
+for the grant of the read ahead, because the grant comes back across the
+die. A read that loses is issued again in the next cycle, and the read
+issued behind it is dropped when its data returns, so flits stay in order.
+A dropped read still takes its bank for that cycle. The cell is released
+two edges after the tail read's grant, once the branch knows that read was
+not dropped.
+
+Register crossing
+~~~~~~~~~~~~~~~~~
+
+A core-side register access crosses by a four-phase request and
+acknowledge with held data:
+
+#. In the address phase the slave accepts the access if the register is
+   core-side and ``STATUS.CORE_RESET`` is 0, drives ``ahb_hreadyout`` low,
+   and captures the register index and direction into held flops.
+#. In the next cycle the request rises and the write data is captured.
+#. The core sees the request after two ``clk`` edges and applies the access
+   once at the third: the write happens, or the read value is captured into
+   held flops, and the acknowledge rises.
+#. The fabric sees the acknowledge after two ``hclk`` edges. At the next
+   edge ``ahb_hreadyout`` rises, the request falls, and a read returns its
+   value for that one cycle.
+#. The core drops the acknowledge when it sees the request low. A new
+   request waits until the fabric sees that.
+
+If the fabric sees the core in reset while an access waits, the access ends
+with the two-cycle ERROR. Measured at the nominal clocks, an isolated access
+takes 4 to 5 wait states and back-to-back accesses 5 to 6.
+
+Throughput and bank load
+------------------------
+
+At 0.95 flits a cycle and fanout 4, the banks see 0.95 writes a cycle and
+between 0.95 reads (all four branches read each word in step and share one
+access) and 3.8 reads (branches apart). That is 1.9 to 4.75 accesses a cycle
+out of ``BANKS`` (48% at most with 10 banks). Each branch carries on average
+0.95 x 4 / 8 = 0.475 flits a cycle. A read beats a new write, and the write
+goes first one cycle later, so no reader runs at half rate behind a write
+stream. The testbench measures 1,000 flits per 1,000 cycles for both the
+mixed-length and the one-flit workloads (the bench's ``workload`` and
+``single`` runs), because the upstream model sends whenever it holds a
+credit.
+
+Timing budgets
+--------------
+
+The SRAM views are single tables, so sign-off derates them by 10%, and the
+218 ps clock-to-output counts as 240 ps. Every SRAM input needs 50 ps of
+hold at every corner. The read side has about 200 ps of hold margin, so hold
+binds at the SRAM inputs, where address, enables and write data arrive from
+registers in the west units and the arbiters. Write data runs from the
+ingress registers to the banks through one select per bank and is not
+registered again beside them.
+
+The longest wires are the write bus from the west edge to the far bank, the
+bank outputs to the far branches, and the read requests and grants between
+the branches and the arbiters. Each of these starts and ends at a register,
+with the crossbar select taken from the grant register of the cycle before.
+
+Floorplan
+---------
+
+The floorplan is in ``flow/floorplan.tcl`` and its sizes in
+``flow/settings.tcl``. The banks form one row across the middle of the die,
+in mirrored pairs (MY, then R0), so each pair shares one pin channel and the
+pairs stand back to back. Branches 0 to 3 sit above the row, west to east,
+and 4 to 7 below it, each with its descriptor queue at the east end of its
+segment, its egress register and its pins on the north or south edge. The
+ingress pins are on the west edge level with the bank row, and the west
+units sit west of the row in bands, in data-flow order. AHB-Lite, both
+clocks and both resets enter at the west end of the north edge, with the
+register block in the north-west corner.
+
+The channel between the two banks of a pair is sized from its channel
+density, as in "Routing of interconnections in integrated circuits",
+section II (channel routing). Each bank has 267 signal pins, so a channel
+holds 534. Every read-data bit goes to four branches north and four south,
+so its net leaves through both mouths of the channel: 256 nets a mouth.
+Address, enables and clock add 22, for a density of 278. Write data needs no
+mouth track, because bit ``i`` sits at the same height on every bank and the
+buses cross the row on M6 over the macros. The channel's own vertical tracks
+give about 47.2 a micron (M3 halved for the cells, M5 and M7 less their
+power straps), so 278 nets need 5.9 um. With 10% spare, rounded to the M5
+pitch, the channel is 6.72 um (317 tracks). M5 and M7 over the two banks add
+about 1,113 tracks, which we keep as margin.
+
+Power
+-----
+
+Rails on M1 and M2 follow the rows, straps climb M5, M6 and M7, and a mesh
+on M8 and M9 carries power only, with the block's supply pins on M9. Each
+macro gets its own connection to the straps. The IR-drop figure is for this
+block alone; at the tile level the 3% is shared with the levels above, whose
+drops add to this block's.
+
+Test
+----
+
+Every flop but the two reset synchronizer stages is swapped for a scan flop
+after the floorplan, and 16 chains are stitched by location after the first
+global placement. No chain mixes ``clk`` and ``hclk``, and none ends on a
+synchronizer's first stage. ``scan_en`` drives a buffer tree.
+
+Internal interfaces
+-------------------
+
+"reg" means driven from a register, "comb" combinational within the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Meaning and timing
+   * - ``head_accept``, ``head_vc``, ``head_len``, ``head_mask``,
+       ``head_cell``
+     - ingress to admission, replicator, free map
+     - comb, cycle N: a credited head is taken
+   * - ``credit_available``
+     - admission to ingress
+     - reg: the VC has an outstanding credit
+   * - ``free_cell``
+     - free map to ingress
+     - reg: first cell of the list found ahead
+   * - ``write_bank`` (one-hot), ``write_row``, ``write_data``
+     - ingress to arbiters
+     - reg, cycle N+1: new write
+   * - ``held_row``, ``held_data``
+     - ingress to arbiters
+     - reg: the same write one cycle later
+   * - ``written_valid``, ``written_vc``, ``written_cell``,
+       ``written_flit``
+     - ingress to branches
+     - reg: write done, taken at the next edge
+   * - ingress ``release_valid``, ``release_cell``, ``release_vc``
+     - ingress to reclaimer port 8
+     - reg: tail written
+   * - ``descriptor_valid[7:0]``, ``descriptor_vc``, ``descriptor_cell``,
+       ``descriptor_len``, ``descriptor_mask``
+     - replicator to branches
+     - reg, cycle N+1
+   * - ``count_valid``, ``count_cell``, ``count_value``
+     - replicator to reclaimer
+     - reg, cycle N+1: mask population plus one
+   * - ``free_vector``, ``free_pending``
+     - reclaimer to free map
+     - reg: one-cycle pulse of freed cells
+   * - ``release_count``, ``freed``
+     - reclaimer to admission
+     - comb references dropped per VC, reg count of cells freed
+   * - ``read_bank`` (one-hot), ``read_row``
+     - branch to arbiters
+     - reg: one request a cycle
+   * - ``read_grant``
+     - arbiter to crossbars and branches
+     - reg: bit ``b`` selects the bank for branch ``b`` in the data cycle
+   * - branch ``release_valid``, ``release_cell``, ``release_vc``
+     - branch to reclaimer ports 0 to 7
+     - reg
+   * - ``dequeue_valid``, ``dequeue_vc``
+     - branch to admission
+     - reg: the packet's head flit is on the egress link
+   * - ``clock_enable``
+     - each unit to its gate
+     - comb for the coming edge, ORed with the core reset at the top
