@@ -6,3 +6,4 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 5,"56,758 cells, 8,845 flops",place_detail,21.0,0.0,8.7,0,not run,not recorded,west units laid out west of the row in bands ordered by a quick placement
 6,"56,758 cells, 8,845 flops",place_detail,21.7,0.0,8.8,0,not run,26876,bands in data-flow order; inferred clock gates take SE from scan_en
 7,"56,255 cells, 8,845 flops",place_detail,-19.8,-37.4,9.4,0,not run,26968,flow of run 6 on a later netlist of the RTL
+8,"51,131 cells, 8,395 flops",place_detail,-3.5,-3.5,9.4,0,not run,23271,10 banks; core resized from the 10-bank synthesis to 266.7 x 176.3 um
