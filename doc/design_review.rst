@@ -114,3 +114,26 @@ and the test or run that covers it. Run names are those of the testbench
        selects one of the two buses and keeps only a one-bit held flag.
      - ``write_vs_read`` run (writes that lose and go next cycle, checked
        data); hold-buffer share on the routed design
+   * - 12
+     - Found by the ``stall`` run. A branch issues the read behind a lost one
+       before it learns of the loss. That read, to be dropped, can win the
+       bank and move the round-robin order past its own branch just before
+       the lost read returns. Under one- and two-flit packets to five or more
+       branches, several branches lost to each other for ever and every
+       branch stopped with packets due.
+     - high
+     - Each bank arbiter remembers the reads that lost and starts its
+       round-robin order at such a branch when the read returns, two cycles
+       later.
+     - ``stall`` run (wide multicast with lagging branches, 100 seeds passed)
+   * - 13
+     - A reader behind write streams cannot be promised a flit every cycle.
+       A bank asked for a read, a new write that lost to it and a second
+       write that lost to the held one must make a read wait, and so must a
+       reader whose tail and next head fall in one bank. The first version
+       of the ``write_vs_read`` run lost 2, 8 and 6 cycles in rounds of about
+       220.
+     - low
+     - None in the design. The interface specification promises at least
+       0.95 flits a cycle to such a reader.
+     - ``write_vs_read`` run, rate checked in each of four rounds

@@ -224,7 +224,9 @@ every other field of that link is zero.
 
 A branch starts a packet only when it holds credits for all of its flits
 (virtual cut-through) and then sends no flit of another packet until its
-tail has left. Idle cycles may occur between the flits of a packet. Each
+tail has left. Idle cycles may occur between the flits of a packet. A branch that holds credits and reads stored packets keeps at least 0.95
+flits a cycle, also while write streams pass through the same banks, so long
+as no other branch reads those banks. Each
 branch keeps one credit counter per VC, from 0 to 63. The block takes
 ``len + 1`` credits when it starts a packet. A credit that would raise a
 counter above 63 is lost and sets ``EG_CREDIT_OVERFLOW``.

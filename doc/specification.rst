@@ -198,8 +198,8 @@ Data flow
      - Per-cell reference counts, merge of up to nine releases a cycle, frees
    * - ``mcr_bank_arbiter``
      - ``BANKS``
-     - Held write flag, round-robin read with same-row combining, new write,
-       the bank's pins, the grant register
+     - Held write flag, round-robin read with same-row combining that starts
+       at a read which lost, new write, the bank's pins, the grant register
    * - ``mcr_read_crossbar``
      - 8
      - ``BANKS``:1 x 128 AND-OR per branch on the registered grants
@@ -301,6 +301,14 @@ every other read of the same row; and a new write only when no read wants
 the bank. A new write that loses sets the bank's one-bit held flag and is
 written in the next cycle from the held write bus, ahead of everything.
 
+A branch learns that its read lost only two cycles later, and by then it has
+issued the read behind it, which it will drop. That dropped read can still
+win the bank and move the round-robin order past its own branch just before
+the lost read returns, and several branches caught so can lose to each other
+for ever. Each arbiter therefore remembers which reads lost in the cycle
+before, and its round-robin order starts at such a branch when the read comes
+back, two cycles after it lost.
+
 Because a held write always goes first in the next cycle, only one write is
 held in the whole block at any time. Ingress therefore keeps the previous
 write in one register and drives it on the held bus, and each bank selects
@@ -309,6 +317,14 @@ would put 128 short, hold-critical paths into every bank's pins. Ingress
 counts a write as done when it leaves the held bus, whether it was held or
 not, which costs one cycle of cut-through latency and needs no wire back
 from the banks.
+
+A reader is not promised a flit every cycle. A bank asked for four accesses
+in three cycles, for example a read, a new write that loses to it and a
+second write that loses to the held one, must make one read wait, and so
+must a reader whose tail and next head fall in one bank behind a held write.
+The interface specification therefore promises a rate of at least 0.95 flits
+a cycle to a reader behind write streams, far from the half rate that writes
+first would give.
 
 Branch
 ~~~~~~

@@ -108,6 +108,7 @@ module mcr_admission #(
     .reset   (reset),
     .advance (1'b1),
     .request (eligible),
+    .favour  (4'b0),
     .grant   (grant)
   );
 

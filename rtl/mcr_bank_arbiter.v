@@ -2,7 +2,8 @@
 // the branches' reads (the round-robin winner and every other read of the same
 // row), and a new write only when no read wants the bank. A new write that loses
 // is replayed from the held write bus in the next cycle, so the arbiter keeps
-// only a flag for it.
+// only a flag for it, and a read that loses comes back two cycles later with the
+// round-robin order starting at its branch.
 module mcr_bank_arbiter (
   input          clk,
   input          reset,
@@ -30,8 +31,10 @@ module mcr_bank_arbiter (
 
   reg        held;
   reg  [7:0] grant;
+  reg  [7:0] asked;
 
   wire       reading;
+  wire [7:0] lost;
   wire [7:0] winner;
   wire [7:0] winner_row;
   wire [7:0] same_row;
@@ -41,6 +44,19 @@ module mcr_bank_arbiter (
   // Reads
   assign reading = (|read_request) & ~held;
 
+  // Start the order at a branch whose read lost two cycles ago, when that read
+  // comes back. The branch has already sent the read behind it, which will be
+  // dropped but can still win this bank and move the order past the branch, and
+  // branches caught that way can lose to each other for ever.
+  always @(posedge clk) begin
+    if (reset)
+      asked <= 8'b0;
+    else
+      asked <= read_request;
+  end
+
+  assign lost = asked & ~grant;
+
   mcr_round_robin #(
     .WIDTH (8)
   ) u_read_order (
@@ -48,6 +64,7 @@ module mcr_bank_arbiter (
     .reset   (reset),
     .advance (~held),
     .request (read_request),
+    .favour  (lost),
     .grant   (winner)
   );
 
@@ -92,6 +109,6 @@ module mcr_bank_arbiter (
   assign ram_address = held ? held_row : (reading ? winner_row : write_row);
   assign ram_write_data = held ? held_data : write_data;
 
-  assign clock_enable = ram_enable | (|grant);
+  assign clock_enable = ram_enable | (|grant) | (|asked);
 
 endmodule

@@ -208,6 +208,7 @@ module mcr_branch #(
     .reset   (reset),
     .advance (1'b1),
     .request (pick_request),
+    .favour  (4'b0),
     .grant   (pick)
   );
 
@@ -496,6 +497,7 @@ module mcr_branch #(
     .reset   (reset),
     .advance (1'b1),
     .request (want),
+    .favour  (4'b0),
     .grant   (read_pick)
   );
 
