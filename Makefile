@@ -10,6 +10,7 @@ include flow/flow.mk
 include model/model.mk
 include tb/tb.mk
 include tools/sim.mk
+include tools/checks.mk
 
 .PHONY: all early design-files
 
