@@ -559,10 +559,57 @@ module tb_mcr;
     check_quiet_state("after the load");
   endtask
 
+  // Everything sent has left the block but the packets held on stalled branches
+  task automatic wait_left(input int held, input int limit);
+    int waited;
+    int settled;
+
+    waited = 0;
+    settled = 0;
+    while (settled < 3 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      settled = (u_upstream.pending() == 0 && u_reference.busy() == held) ? settled + 1 : 0;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%0d packets in the block after %0d cycles, %0d of them held", u_reference.busy(), limit, held));
+      finish_run();
+    end
+  endtask
+
+  // One-flit packet on an otherwise idle path, head on the link exactly 7 cycles after ingress
+  task automatic lone_exact(input int v, input logic [7:0] mask, input int held);
+    clocks(6);
+    u_reference.clear_latency();
+    u_upstream.push(v, 0, mask);
+    wait_left(held, 300);
+    if (u_reference.latency_min != 7 || u_reference.latency_max != 7)
+      fail($sformatf("mask %h, VC %0d, one flit: head latency %0d to %0d cycles, expected 7 on every branch", mask, v,
+                     u_reference.latency_min, u_reference.latency_max));
+  endtask
+
+  // Wait for an ingress credit on any of the given VCs, and name the first one that has one
+  task automatic credit_on(input logic [3:0] vcs, input int limit, output int vc);
+    vc = -1;
+    for (int waited = 0; waited < limit && vc < 0; waited++) begin
+      for (int v = 0; v < 4; v++)
+        if (vc < 0 && vcs[v] && u_upstream.credits[v] > u_upstream.backlog(v))
+          vc = v;
+      if (vc < 0)
+        @(posedge clk);
+    end
+  endtask
+
   // Lone packets, every single branch and 0xFF among the masks
   task automatic run_latency();
     logic [7:0] masks [$];
     int worst;
+    int park_cells [] = '{0, 4, 4, 7, 7};
+    int park_branch [] = '{0, 7, 0, 7, 0};
+    int parked [4];
+    int held;
+    int vc;
+    bit full;
 
     for (int b = 0; b < 8; b++)
       masks.push_back(8'b1 << b);
@@ -603,6 +650,64 @@ module tb_mcr;
       wait_drained(300);
     end
     check_quiet_state("after the releases in step");
+
+    // Lone packets cycle through the first four free cells. Cells held on a stalled branch move
+    // that window, so the heads fall in every bank.
+    begin_case("latency: one-flit packets on every branch and VC in 7 cycles exactly, heads in every bank");
+    foreach (park_cells[n]) begin
+      if (park_cells[n] > 0) begin
+        empty_credits(park_branch[n], 3);
+        for (int k = 0; k < park_cells[n]; k++)
+          u_upstream.push(3, 0, 8'b1 << park_branch[n]);
+        wait_queued(park_branch[n], 3, park_cells[n]);
+        wait_left(park_cells[n], 300);
+      end
+      for (int b = 0; b < 8; b++)
+        if (park_cells[n] == 0 || b != park_branch[n])
+          for (int v = 0; v < 4; v++)
+            for (int k = 0; k < 4; k++)
+              lone_exact(v, 8'b1 << b, park_cells[n]);
+      if (park_cells[n] > 0) begin
+        u_downstream.hold[park_branch[n]][3] = 0;
+        wait_drained(300);
+      end
+    end
+    check_quiet_state("after the lone packets in every bank");
+
+    // Unicast packets held on VCs 1 to 3 take the pool four cells at a time, and after each
+    // step lone 0xFF packets on VC 0 go through the next cells, all eight releases in one cycle
+    begin_case("latency: mask 0xFF packets through every cell, the rest of the pool held on VCs 1 to 3");
+    for (int b = 0; b < 8; b++)
+      for (int v = 1; v < 4; v++)
+        empty_credits(b, v);
+    held = 0;
+    parked = '{0, 0, 0, 0};
+    full = 0;
+    while (!full) begin
+      for (int k = 0; k < 4; k++) begin
+        u_upstream.push(0, 0, 8'hFF);
+        wait_left(held, 300);
+      end
+      for (int k = 0; k < 4 && !full; k++) begin
+        credit_on(4'b1110, 200, vc);
+        if (vc < 0) begin
+          full = 1;
+        end else begin
+          u_upstream.push(vc, 0, 8'b1 << (parked[vc] % 8));
+          parked[vc]++;
+          held++;
+        end
+      end
+      wait_left(held, 300);
+    end
+    note($sformatf("%0d packets held on VCs 1 to 3 when the credits stopped", held));
+    for (int k = 0; k < 4; k++)
+      lone_exact(0, 8'hFF, held);
+    for (int b = 0; b < 8; b++)
+      for (int v = 1; v < 4; v++)
+        u_downstream.hold[b][v] = 0;
+    wait_drained(3000);
+    check_quiet_state("after the whole pool");
   endtask
 
   // VCs 1 to 3 stalled everywhere, then VC 0 takes the rest of the pool
@@ -884,6 +989,7 @@ module tb_mcr;
   // Branch rates against ingress write streams
   task automatic run_streams();
     string where;
+    int next;
     int first_reader;
     int reader;
     int writer;
@@ -1007,6 +1113,46 @@ module tb_mcr;
       u_upstream.alternate = 0;
     end
     check_quiet_state("after the streams");
+
+    // Every VC's 16 descriptor slots full, one branch at a time. The next branch is held and its
+    // queues take new packets as the slots come free, so their writes meet the reader's banks.
+    begin_case("write_vs_read: every branch drains 16 stored one-flit packets on each VC at 0.95 flits a cycle or more while the next branch's queues fill");
+    for (int b = 0; b < 8; b++) begin
+      next = (b + 1) % 8;
+      for (int v = 0; v < 4; v++) begin
+        empty_credits(next, v);
+        empty_credits(b, v);
+      end
+      for (int n = 0; n < 16; n++)
+        for (int v = 0; v < 4; v++)
+          u_upstream.push(v, 0, 8'b1 << b);
+      for (int v = 0; v < 4; v++)
+        wait_queued(b, v, 16);
+      clocks(20);
+
+      record_branch(b);
+      for (int v = 0; v < 4; v++)
+        u_downstream.hold[b][v] = 0;
+      for (int n = 0; n < 8; n++)
+        for (int v = 0; v < 4; v++)
+          u_upstream.push(v, 0, 8'b1 << next);
+      while (u_reference.pending_on(b) > 0 && cycle < watchdog_cycles)
+        @(posedge clk);
+      if (recorded_cycle.size() != 64) begin
+        fail($sformatf("branch %0d sent %0d flits, expected 64", b, recorded_cycle.size()));
+      end else begin
+        window = recorded_cycle[63] - recorded_cycle[1] + 1;
+        note($sformatf("branch %0d: 64 one-flit packets on four VCs, from the second on %0d cycles for 63 flits, queue of branch %0d %0d deep",
+                       b, window, next, u_reference.pending_on(next)));
+        if (63 * 100 < window * 95)
+          fail($sformatf("branch %0d below 0.95 flits a cycle draining stored one-flit packets, 63 flits in %0d cycles", b, window));
+      end
+      record_branch(-1);
+      for (int v = 0; v < 4; v++)
+        u_downstream.hold[next][v] = 0;
+      wait_drained(1000);
+    end
+    check_quiet_state("after the full queues");
   endtask
 
   // Link errors and what they leave behind
@@ -1610,7 +1756,7 @@ module tb_mcr;
         @(posedge clk);
         #(0.3 * period_ns);
         rst_n = 1'b0;
-        clocks(100);
+        clocks(160);
         rst_n = 1'b1;
       end
       begin
@@ -1619,6 +1765,13 @@ module tb_mcr;
         expect_outcome(1, A_CAP0, 3'd2, ERROR);
         expect_outcome(0, A_FREE_CELLS, 3'd2, ERROR);
         expect_outcome(1, A_IN_FLITS, 3'd2, ERROR);
+        expect_value(A_STATUS, 1);
+        expect_value(A_ID, 32'h4D43_5201);
+
+        // Writes to the fabric side while STATUS reads 1, so hrdata must stay zero
+        write(A_STATUS, 32'hFFFF_FFFF);
+        write(A_ID, 32'hFFFF_FFFF);
+        write(A_STATUS, 0);
         expect_value(A_STATUS, 1);
         expect_value(A_ID, 32'h4D43_5201);
       end
