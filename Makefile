@@ -34,7 +34,7 @@ design-files:
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
 CI_STEPS = ci-function bench-units flow-ci equiv-placed early
-SIGNOFF_CI_CHECKS = lock,design,bench
+SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
 ci:
