@@ -15,19 +15,49 @@ proc read_slow_libraries {} {
     }
 }
 
-proc open_stage {previous} {
+# Both corners, for the stages from the clock tree on: slow for setup and hold, fast for hold
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach library $::slow_libs {
+        read_liberty -corner slow $library
+    }
+    foreach library $::fast_libs {
+        read_liberty -corner fast $library
+    }
+}
+
+proc open_stage {previous {corners slow}} {
     set checkpoint $::build_dir/$previous.odb
     if {![file exists $checkpoint]} {
         flow_fail "no checkpoint $checkpoint"
     }
+    if {$corners eq "both"} {
+        read_corner_libraries
+    }
     read_db $checkpoint
-    read_slow_libraries
+    if {$corners ne "both"} {
+        read_slow_libraries
+    }
+}
+
+# Constraints behind a built tree: the port budgets count from the registers' mean clock arrival, which needs
+# propagated clocks and parasitics before the constraints are read again.
+proc read_constraints_with_tree {parasitics {sdc ""}} {
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $parasitics
+    set ::clock_tree_built 1
+    read_constraints $sdc
+    estimate_parasitics $parasitics
 }
 
 # A constraint that names nothing, or an endpoint that nothing constrains, stops the flow here rather
 # than as a quiet gap in the timing reports.
-proc read_constraints {} {
-    tee -variable messages [list read_sdc $::func_sdc]
+proc read_constraints {{sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc $::func_sdc
+    }
+    tee -variable messages [list read_sdc $sdc]
     set unmatched [regexp -all -line -inline {^.*(not found|does nothing|matches nothing).*$} $messages]
     if {[llength $unmatched] > 0} {
         flow_fail "constraints name objects that do not exist:\n[join $unmatched \n]"
@@ -47,9 +77,12 @@ proc check_endpoints {} {
     }
     set others {}
     set scan_inputs 0
+    set unread 0
     foreach {line pin} [regexp -all -line -inline {^  (\S+)$} $report] {
         if {[string match */SI $pin]} {
             incr scan_inputs
+        } elseif {[unread_input $pin]} {
+            incr unread
         } else {
             lappend others $pin
         }
@@ -60,6 +93,19 @@ proc check_endpoints {} {
     if {$scan_inputs > 0} {
         puts "timing: $scan_inputs scan inputs are untimed until the chains are stitched"
     }
+    if {$unread > 0} {
+        puts "timing: $unread input ports drive nothing and so start no path"
+    }
+}
+
+# An input port whose net has no load, which the timer lists as unconstrained once clocks are propagated
+proc unread_input {name} {
+    set bterm [[block] findBTerm [string map {\\ {}} $name]]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$bterm getNet]
+    return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 proc load_wire_models {} {
@@ -154,6 +200,17 @@ proc is_scan_register {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
 }
 
+# Input pins on a net
+proc load_pins {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
 proc port_net {name} {
     set bterm [[block] findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -222,7 +279,7 @@ proc check_macros {} {
     puts "macros: [expr {[llength $boxes] / 2}] placed, fixed, inside the core and apart"
 }
 
-proc report_timing_summary {stage} {
+proc report_timing_summary {stage {clocks "ideal clocks"}} {
     set report $::build_dir/reports/$stage.timing.rpt
     report_checks -path_delay max -group_path_count $::report_path_count -fields {slew capacitance fanout} \
         -digits 1 > $report
@@ -230,8 +287,8 @@ proc report_timing_summary {stage} {
     set wns [worst_slack -max]
     set tns [total_negative_slack -max]
     set hold [worst_slack -min]
-    puts [format "timing %s: setup WNS %.1f ps (worst slack %.1f), TNS %.1f ps, hold worst slack %.1f ps (ideal clocks, slow corner)" \
-        $stage [expr {min($wns, 0.0)}] $wns $tns $hold]
+    puts [format "timing %s: setup WNS %.1f ps (worst slack %.1f), TNS %.1f ps, hold worst slack %.1f ps (%s, slow corner)" \
+        $stage [expr {min($wns, 0.0)}] $wns $tns $hold $clocks]
     report_checks -path_delay max -group_path_count $::report_path_count -format end -digits 1
 }
 
@@ -239,4 +296,181 @@ proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
     puts "saved $stage.odb and $stage.def"
+}
+
+proc report_corner_summary {stage note} {
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        puts [format "timing %s %s: setup worst slack %.1f ps, TNS %.1f ps, hold worst slack %.1f ps, TNS %.1f ps (%s)" \
+            $stage $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $note]
+    }
+}
+
+# Buffers, inverters and gates of both clock networks, from the clock pins down to the registers
+proc clock_tree_cells {} {
+    set found {}
+    set frontier [list [port_net clk] [port_net hclk]]
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set gate [string match ICG* [[$inst getMaster] getName]]
+            if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]
+                || [[$iterm getMTerm] getName] ne [expr {$gate ? "CLK" : "A"}]} {
+                continue
+            }
+            set output [[$inst findITerm [expr {$gate ? "GCLK" : "Y"}]] getNet]
+            lappend found [get_cells [$inst getName]]
+            if {$output ne "NULL"} {
+                lappend frontier $output
+            }
+        }
+    }
+    return $found
+}
+
+# The router's own check of the routed database, which must find no violation
+proc check_routing {stage} {
+    tee -variable checked [list detailed_route -check_only -output_drc $::build_dir/reports/$stage.drc.rpt]
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $checked]
+    if {[llength $counts] == 0} {
+        flow_fail "no violation count in the router's check"
+    }
+    set violations [lindex $counts end]
+    puts "routing: $violations violations in the router's check"
+    if {$violations > 0} {
+        flow_fail "$violations routing violations, listed in $stage.drc.rpt"
+    }
+}
+
+# Hold padding at port paths
+# Each first load of the ports that match gets buffers in front of it, one at a time, until its early slack at
+# every corner reaches the margin. The buffers are held against later repair. With an estimate given
+# (-placement), parasitics are estimated again after each buffer; on extracted parasitics the new nets, each a
+# buffer beside its pin, go without.
+proc first_loads {net} {
+    set loads {}
+    foreach iterm [load_pins $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+            lappend loads {*}[first_loads [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc pad_port_loads {ports margin prefix {estimate ""}} {
+    set padded 0
+    set serial 0
+    while {[[block] findInst ${prefix}$serial] ne "NULL"} {
+        incr serial
+    }
+    foreach bterm [[block] getBTerms] {
+        if {![matches_any [$bterm getName] $ports]} {
+            continue
+        }
+        foreach iterm [first_loads [$bterm getNet]] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set box [[$iterm getInst] getBBox]
+            for {set count 0} {$count < 40} {incr count} {
+                set slack [get_property [get_pins $name] slack_min]
+                if {![string is double -strict $slack] || $slack >= $margin} {
+                    break
+                }
+                set net [odb::dbNet_create [block] ${prefix}${serial}_net]
+                set old [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $net
+                set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::port_hold_buffer] ${prefix}$serial]
+                [$buffer findITerm A] connect $old
+                [$buffer findITerm Y] connect $net
+                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setPlacementStatus PLACED
+                $buffer setDoNotTouch 1
+                incr serial
+                incr padded
+                if {$estimate ne ""} {
+                    estimate_parasitics $estimate
+                }
+            }
+        }
+    }
+    return $padded
+}
+
+# Hold trimming at port paths
+# A port path that the repairs padded far past the margin gives that time back, one hold buffer at a time from
+# the load's side, while the early slack at every corner stays above the margin. Returns the buffers removed.
+proc trim_port_loads {ports margin} {
+    set removed 0
+    foreach bterm [[block] getBTerms] {
+        if {![matches_any [$bterm getName] $ports]} {
+            continue
+        }
+        foreach iterm [first_loads [$bterm getNet]] {
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            while {1} {
+                set net [$iterm getNet]
+                set driver [net_driver_inst $net]
+                if {$driver eq "" || ![string match hold* [$driver getName]] || [llength [$net getITerms]] != 2} {
+                    break
+                }
+                set input_net [[$driver findITerm A] getNet]
+                set master [$driver getMaster]
+                set x [[$driver getBBox] xMin]
+                set y [[$driver getBBox] yMin]
+                set driver_name [$driver getName]
+                $iterm disconnect
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+                $iterm connect $input_net
+                if {[get_property [get_pins $name] slack_min] < $margin} {
+                    set net [odb::dbNet_create [block] ${driver_name}_net]
+                    $iterm disconnect
+                    $iterm connect $net
+                    set buffer [odb::dbInst_create [block] $master $driver_name]
+                    [$buffer findITerm A] connect $input_net
+                    [$buffer findITerm Y] connect $net
+                    $buffer setLocation $x $y
+                    $buffer setPlacementStatus PLACED
+                    break
+                }
+                incr removed
+            }
+        }
+    }
+    return $removed
+}
+
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Port buffers
+# The buffer beside each switching port, which sign-off requires, is held against repair from the clock tree
+# on: a setup repair once removed two of them (run 12).
+proc hold_port_buffers {} {
+    set held 0
+    foreach bterm [[block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                incr held
+            }
+        }
+    }
+    return $held
 }

@@ -2,21 +2,24 @@
 # Needs tools/tools.mk (LAYOUT_RUN, LAYPNR, content_stamp) and the synthesized netlist.
 
 FLOW_DIR = build/flow
-FLOW_SETTINGS = flow/settings.tcl flow/common.tcl
-FLOW_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail
+FLOW_SETTINGS = flow/settings.tcl flow/common.tcl tools/layout_options.tcl
+FLOW_STAGES = floorplan pdn scan_swap place_global scan_stitch place_detail cts cts_repair shift_hold global_route \
+  detail_route eco final
 
 # Eight threads on eight fixed cores, the same for every run, so that run times compare
 FLOW_THREADS = 8
 FLOW_CPUS ?= 7-14
 
 # The scripts take their folders and inputs from these, and fall back on the same paths without them
-FLOW_ENVIRONMENT = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SYNTH_SDC))
+SHIFT_SDC = constraints/shift.sdc
+FLOW_ENVIRONMENT = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SYNTH_SDC)) \
+  FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC))
 
 PLACED_DEF = $(FLOW_DIR)/place_detail.def
 PLACED_NETLIST = $(FLOW_DIR)/place_detail.v
 
-.PHONY: flow floorplan pdn scan_swap place_global scan_stitch place_detail flow-ci flow-check flow-check-fails \
-  flow-stage-checks-fail flow-picture
+.PHONY: flow floorplan pdn scan_swap place_global scan_stitch place_detail cts cts_repair shift_hold global_route detail_route eco final \
+  gds flow-ci flow-check flow-check-fails flow-stage-checks-fail flow-picture flow-congestion-picture
 
 flow: place_detail
 $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
@@ -42,7 +45,7 @@ define flow_run
 @start=$$(date +%s); \
 $(FLOW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1; status=$$?; \
 seconds=$$(( $$(date +%s) - start )); \
-grep -h -E '^(FLOW-FAIL|utilization|outline|bank row|macros|supplies|grid|scan|timing|placement|congestion)' $(FLOW_DIR)/logs/$(1).log; \
+grep -h -E '^(FLOW-FAIL|utilization|outline|bank row|macros|supplies|grid|scan|timing|placement|congestion|clock|routing|antenna|electrical)' $(FLOW_DIR)/logs/$(1).log; \
 echo "$(1) $$seconds s" > $(FLOW_DIR)/reports/$(1).time; \
 if [ $$status -ne 0 ] || [ ! -s $(FLOW_DIR)/$(1).odb ]; then \
   tail -30 $(FLOW_DIR)/logs/$(1).log; echo "$(1): failed after $$seconds s"; rm -f $(FLOW_DIR)/$(1).odb; exit 1; fi; \
@@ -58,6 +61,36 @@ $(eval $(call flow_stage,place_detail,$(FLOW_DIR)/scan_stitch.odb $(SYNTH_SDC)))
 
 $(FLOW_DIR)/place_detail.def $(FLOW_DIR)/place_detail.v: $(FLOW_DIR)/place_detail.odb
 	@test -s $@
+
+# Clock tree, repair behind it in both modes, routing, the shift-mode hold ECO and the final database
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place_detail.odb $(SYNTH_SDC) flow/clock_tree.tcl))
+$(eval $(call flow_stage,cts_repair,$(FLOW_DIR)/cts.odb $(SYNTH_SDC)))
+$(eval $(call flow_stage,shift_hold,$(FLOW_DIR)/cts_repair.odb $(SYNTH_SDC) $(SHIFT_SDC)))
+$(eval $(call flow_stage,global_route,$(FLOW_DIR)/shift_hold.odb $(SYNTH_SDC)))
+$(eval $(call flow_stage,detail_route,$(FLOW_DIR)/global_route.odb $(SYNTH_SDC)))
+$(eval $(call flow_stage,eco,$(FLOW_DIR)/detail_route.odb $(SYNTH_SDC) $(SHIFT_SDC)))
+$(eval $(call flow_stage,final,$(FLOW_DIR)/eco.odb $(SYNTH_SDC)))
+
+FINAL_DEF = $(FLOW_DIR)/final.def
+FINAL_NETLIST = $(FLOW_DIR)/final.v
+FINAL_SPEF = $(FLOW_DIR)/final.spef
+FINAL_GDS = $(FLOW_DIR)/mcr.gds
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FLOW_DIR)/final.odb
+	@test -s $@
+
+# GDS
+# KLayout streams the final DEF with the kit's cell layouts. The SRAM macros have no layout in the kit and stay
+# empty cells.
+GDS_COMMAND = $(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+  --gds-dir $(FLOW_HOME)/platforms/asap7/gds --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --out $(FINAL_GDS)
+gds: $(FINAL_GDS)
+$(FLOW_DIR)/gds.inputs: content_check $(FINAL_DEF) flow/gds.py
+	$(call content_stamp,$(FINAL_DEF) flow/gds.py,$(GDS_COMMAND))
+$(FINAL_GDS): $(FLOW_DIR)/gds.inputs
+	@rm -f $@
+	$(GDS_COMMAND) > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -3 $(FLOW_DIR)/logs/gds.log
 
 # Floorplan check
 # Holds the placed design and the settings to the floorplan and scan targets. flow-check-fails shows that it
@@ -103,9 +136,66 @@ flow-stage-checks-fail: $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 flow-ci: flow-check flow-check-fails flow-stage-checks-fail
 
-# Picture of a stage's DEF, drawn by OpenROAD without a display
+# Picture of a stage's DEF, drawn by OpenROAD without a display; FLOW_PICTURE_NETS=clock draws the clock nets alone
 FLOW_PICTURE_STAGE ?= place_detail
+FLOW_PICTURE_NETS ?=
 flow-picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).odb
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$(FLOW_PICTURE_STAGE) $(FLOW_ENVIRONMENT) openroad -no_splash -exit flow/picture.tcl \
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$(FLOW_PICTURE_STAGE) FLOW_PICTURE_NETS=$(FLOW_PICTURE_NETS) $(FLOW_ENVIRONMENT) \
+	  openroad -no_splash -exit flow/picture.tcl \
 	  > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
-	@echo "picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).png"
+	@echo "picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE)$(if $(FLOW_PICTURE_NETS),.$(FLOW_PICTURE_NETS)).png"
+
+# Routing congestion of a stage's DEF as a heat map, from a global route that OpenROAD runs on it
+flow-congestion-picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=$(FLOW_PICTURE_STAGE) $(FLOW_ENVIRONMENT) openroad -no_splash -exit \
+	  flow/congestion_picture.tcl > $(FLOW_DIR)/logs/congestion_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/congestion_picture.log; exit 1; }
+	@echo "picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).congestion.png"
+
+# Hand-off figures
+# The core clock's insertion delay and skew at the slow corner, on the routed netlist with its extracted
+# parasitics, and the hold-buffer and SLVT shares of the final DEF, each against the specification's limit.
+# handoff-figures-fail shows each check failing on a bad copy: the west arm of the clock spine with 20 times its
+# capacitance, every hold buffer made a BUFx24, every LVT cell made SLVT.
+HOLD_SHARE_LIMIT = 10
+SLVT_SHARE_LIMIT = 28
+FIGURES_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+CLOCK_FIGURES = FIGURES_SETTINGS=flow/settings.tcl FIGURES_SDC=$(SYNTH_SDC) FIGURES_NETLIST=$(FINAL_NETLIST) \
+  sta -no_splash -exit scripts/clock_tree_figures.tcl
+CELL_SHARE = python3 scripts/cell_share.py
+
+.PHONY: handoff-figures handoff-figures-fail signoff
+
+handoff-figures: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(FLOW_DIR)/reports
+	FIGURES_SPEF=$(FINAL_SPEF) $(CLOCK_FIGURES) > $(FLOW_DIR)/reports/clock_figures.txt 2>&1; status=$$?; \
+	  grep -E '^(clock figures|PASS|FAIL)' $(FLOW_DIR)/reports/clock_figures.txt; exit $$status
+	$(CELL_SHARE) hold --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(HOLD_SHARE_LIMIT)
+	$(CELL_SHARE) slvt --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(SLVT_SHARE_LIMIT)
+
+handoff-figures-fail: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(FLOW_DIR)/altered
+	python3 scripts/alter_spef.py $(FINAL_SPEF) $(FLOW_DIR)/altered/slow_spine.spef --net-pattern '^clock_spine_west$$' --factor 20
+	$(CELL_SHARE) hold --alter $(FINAL_DEF) $(FLOW_DIR)/altered/all_hold.def
+	$(CELL_SHARE) slvt --alter $(FINAL_DEF) $(FLOW_DIR)/altered/all_slvt.def
+	@FIGURES_SPEF=$(FLOW_DIR)/altered/slow_spine.spef $(CLOCK_FIGURES) > $(FLOW_DIR)/altered/clock_figures.out 2>&1; \
+	  status=$$?; grep -E '^(clock figures|FAIL)' $(FLOW_DIR)/altered/clock_figures.out; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL' $(FLOW_DIR)/altered/clock_figures.out; then \
+	    echo "handoff-figures-fail: the clock figures did not fail on slow_spine.spef (exit $$status)"; exit 1; fi; \
+	  echo "handoff-figures-fail: the clock figures fail on slow_spine.spef, as they must"
+	@for case in hold:all_hold:$(HOLD_SHARE_LIMIT) slvt:all_slvt:$(SLVT_SHARE_LIMIT); do \
+	  figure=$${case%%:*}; rest=$${case#*:}; name=$${rest%%:*}; limit=$${rest#*:}; \
+	  $(CELL_SHARE) $$figure --def $(FLOW_DIR)/altered/$$name.def --lef-dir $(FIGURES_LEF_DIR) --limit $$limit \
+	    > $(FLOW_DIR)/altered/$$name.out 2>&1; status=$$?; cat $(FLOW_DIR)/altered/$$name.out; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $${figure}_share" $(FLOW_DIR)/altered/$$name.out; then \
+	    echo "handoff-figures-fail: the $$figure share did not fail on $$name.def (exit $$status)"; exit 1; fi; \
+	  echo "handoff-figures-fail: the $$figure share fails on $$name.def, as it must"; \
+	done
+
+# Sign-off
+# From a clean checkout: synthesis, the whole layout flow to GDS, the sign-off command and the hand-off figures.
+# Both run even when the first fails, and the target fails if either does.
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+	@mkdir -p $(FLOW_DIR)/reports
+	-signoff run $(SIGNOFF_CONFIG); echo $$? > $(FLOW_DIR)/reports/signoff.status
+	$(MAKE) --no-print-directory handoff-figures
+	@test "$$(cat $(FLOW_DIR)/reports/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }

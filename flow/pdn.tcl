@@ -28,11 +28,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # The banks and queues have their supply rails on M4 and block M1 to M4, so the core grid's M5 straps
 # cross them. Each macro gets its own grid, which puts vias from those straps down onto its rails.
+#
+# A queue is 6.08 um wide, so one core M5 strap of each net crosses it, and that strap alone fed its 1 mW:
+# the queues in the corners dropped 51 mV, against 3 mV on average (run 12). Their grid adds M5 straps of its
+# own at a fifth of the core pitch, joined to the core's M6 straps above.
 foreach master [list $bank_master $queue_master] {
     define_pdn_grid -name macro_$master -macro -cells $master -voltage_domains CORE \
         -halo [list $bank_halo_x $bank_halo_y $bank_halo_x $bank_halo_y]
     add_pdn_connect -grid macro_$master -layers {M4 M5}
 }
+add_pdn_stripe -grid macro_$queue_master -layer M5 -width [dict get $strap_queue_m5 width] \
+    -spacing [dict get $strap_queue_m5 spacing] -pitch [dict get $strap_queue_m5 pitch] \
+    -offset [dict get $strap_queue_m5 offset]
+add_pdn_connect -grid macro_$queue_master -layers {M5 M6}
 
 pdngen -failed_via_report $build_dir/reports/pdn.failed_vias.rpt
 

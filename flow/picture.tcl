@@ -8,6 +8,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $build_dir/$stage.def
 
-save_image -width 1400 \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build_dir/$stage.png
+# With FLOW_PICTURE_NETS=clock only the clock nets are drawn, over the cells
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+set suffix ""
+if {[info exists ::env(FLOW_PICTURE_NETS)] && $::env(FLOW_PICTURE_NETS) eq "clock"} {
+    lappend options -display_option {Nets/Signal false}
+    set suffix .clock
+}
+save_image -width 1400 {*}$options $build_dir/$stage$suffix.png

@@ -7,7 +7,11 @@ set repo_dir [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$repo_dir/build/flow"}]
 set synth_netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$repo_dir/build/synth/mcr.v"}]
 set func_sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "$repo_dir/constraints/func.sdc"}]
+set shift_sdc [expr {[info exists ::env(FLOW_SHIFT_SDC)] ? $::env(FLOW_SHIFT_SDC) : "$repo_dir/constraints/shift.sdc"}]
 set threads 8
+
+# Options of the tool's own, kept with the other tool files
+source $repo_dir/tools/layout_options.tcl
 
 # Kit
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -30,6 +34,13 @@ foreach vt {LVT SLVT RVT} {
     lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 lappend slow_libs $lib_dir/$bank_master.lib $lib_dir/$queue_master.lib
+
+# Fast corner, the same files at FF. The SRAM views are one typical table, so both corners read them.
+set fast_libs {}
+foreach library [lrange $slow_libs 0 end-2] {
+    lappend fast_libs [string map {_SS_ _FF_} $library]
+}
+lappend fast_libs $lib_dir/$bank_master.lib $lib_dir/$queue_master.lib
 
 # Cells that repair may not pick: the kit's thin drives, every flop, latch and clock gate, which only
 # synthesis and the scan swap choose, and RVT, which synthesis keeps for the clock gate wrapper alone
@@ -85,10 +96,13 @@ set pin_corner_avoidance 2.16
 set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_queue_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.288 pitch 10.8 offset 1.5}
-set strap_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 3.0}
+# M8 and M9 carry power alone, at twice the pitch of run 9: with straps every 21.6 um the static drop reached
+# 12.8% of VDD in the north-east corner, most of it along the M9 strap from the nearest bump.
+set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
 
 # Via cut pitches above M6. The default arrays break the deck's V6 spacing and the M8-M9 via rule.
 set cut_pitch_m6_m7 0.078
@@ -120,3 +134,73 @@ set place_density 0.60
 set west_units {u_admission u_replicator u_free_map u_ingress u_reclaimer}
 set config_corner_height 32.4
 set report_path_count 20
+
+# Clock tree
+# The trunk and spine are built by hand. The first buffer takes the pin's weak outside driver, and the spine
+# driver carries the spine wire and every gate at its taps. The tree builder takes the list for the subtrees
+# under the taps and gates, and the balancing step pads early subtrees with the smallest buffer. The design's
+# gates are upsized from the RTL's ICGx1 (RVT), which alone took 40 ps with a 40 ps edge at a subtree root.
+set clock_pin_buffer BUFx10_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_spine_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_master ICGx4_ASAP7_75t_SL
+# Inferred gates hold eight registers at most, spread up to 100 um by placement. A tree under each took three
+# levels, so each drives its registers straight, upsized to the first cell, or to the second where its
+# registers spread over more than clock_direct_span um. With the first alone, four registers of the reclaimer
+# saw a 66 ps clock edge at the typical corner, over sign-off's 60, and at a span of 50 um still 63 ps.
+set clock_direct_gate_master ICGx4_ASAP7_75t_SL
+set clock_wide_gate_master ICGx8DC_ASAP7_75t_SL
+set clock_direct_fanout 16
+set clock_direct_span 30.0
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_sram_buffer BUFx12f_ASAP7_75t_SL
+set clock_pad_buffer BUFx2_ASAP7_75t_L
+set clock_trunk_step 110.0
+set clock_sink_cluster 20
+# Edge at the register clock pins at the slow corner, in ps. Sign-off allows 60 ps at the typical corner.
+set clock_max_slew 40
+# The platform prices clock wires at 51 ohm/um. They are routed on M4 to M7, and M5's 19 ohm/um is the
+# closer estimate.
+set clock_wire_layer M5
+set clock_ndr clock_double
+# Targets at the slow corner across every flop and SRAM clock pin of clk, in ps
+set clock_insertion_limit 350
+set clock_skew_limit 80
+# A subtree whose sinks spread less than the tolerance is padded as a whole, never sink by sink
+set clock_balance_tolerance 20
+set clock_balance_rounds 6
+# Upper end of a pad buffer's delay at the slow corner, in ps
+set clock_pad_delay 24.0
+
+# Repair behind the tree
+# Setup keeps a margin for the routed wires. Hold repair stops at a tenth of the cells as buffers, so the share of
+# hold-buffer area stays under the specification's 10%.
+set setup_margin 10
+# Room under the slew and load limits for the routed wires, in percent. At none, ten pins of the scan_en tree
+# that feeds the moved clock gates came out 5% over the 320 ps slew limit.
+set slew_margin 20
+set hold_margin 10
+set hold_buffer_percent 10
+# Scan shift mode: the ports whose first loads are padded to a wider hold margin at placement, in ps
+set port_hold_ports {rst_n hresetn}
+set port_hold_margin 30
+set port_hold_buffer BUFx2_ASAP7_75t_L
+# The ECO on the routed database: its hold margin in the shift mode at every corner, the ports it pads to it, and
+# the ports whose paths give back hold buffers down to the trim margin, all in ps
+set eco_hold_margin 5
+set eco_hold_ports {scan_in* rst_n hresetn}
+set trim_ports {scan_in*}
+set eco_trim_margin 12
+
+# Routing
+# The router's own capacity per layer. The platform's cut of a quarter on every layer left 534 tracks of
+# overflow, 484 of them on M6, where both write buses cross the bank row between the power straps. The detailed
+# route must end with no violation, and a route that has not closed after the time limit stops the stage.
+set route_setup_margin 5
+set route_hold_margin 5
+set route_time_limit 3600
+set extraction_rules $platform_dir/rcx_patterns.rules
+# Fill of every threshold flavour, since a filler must match the implant of the cells beside it
+set fill_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*
+    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
