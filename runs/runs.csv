@@ -7,3 +7,8 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 6,"56,758 cells, 8,845 flops",place_detail,21.7,0.0,8.8,0,not run,26876,bands in data-flow order; inferred clock gates take SE from scan_en
 7,"56,255 cells, 8,845 flops",place_detail,-19.8,-37.4,9.4,0,not run,26968,flow of run 6 on a later netlist of the RTL
 8,"51,131 cells, 8,395 flops",place_detail,-3.5,-3.5,9.4,0,not run,23271,10 banks; core resized from the 10-bank synthesis to 266.7 x 176.3 um
+9,"51,113 cells, 8,393 flops",sign-off,49.6,0.0,-176.1,0,0,23726,clock tree and spine; routing; GDS; first whole sign-off
+10,"51,113 cells, 8,393 flops","sign-off, slack, electrical and clocks only",53.2,0.0,-58.1,0,not run,23831,shift-mode hold stage; scan_en tree repaired; wide gated groups on ICGx8DC
+11,"51,113 cells, 8,393 flops",sign-off,32.2,0.0,-28.6,0,0,not recorded,port paths padded at placement; first IR drop figure
+12,"51,636 cells, 8,473 flops",sign-off,4.5,0.0,8.5,0,0,not recorded,hold ECO on the routed database; M8 and M9 at 10.8 um; bumps as pads
+13,"51,636 cells, 8,473 flops",sign-off,3.6,0.0,8.8,0,0,24001,own M5 straps over the queues; port buffers held; wide gated groups from 30 um
