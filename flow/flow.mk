@@ -192,10 +192,14 @@ handoff-figures-fail: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	done
 
 # Sign-off
-# From a clean checkout: synthesis, the whole layout flow to GDS, the sign-off command and the hand-off figures.
-# Both run even when the first fails, and the target fails if either does.
+# From a clean checkout: synthesis, the whole layout flow to GDS, the sign-off command, the hand-off figures and
+# the own checks of the routed netlist (floorplan and scan targets, scan shift, four-state reset). All run even
+# when the first fails, and the target fails if any does.
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/reports
 	-signoff run $(SIGNOFF_CONFIG); echo $$? > $(FLOW_DIR)/reports/signoff.status
 	$(MAKE) --no-print-directory handoff-figures
+	$(MAKE) --no-print-directory flow-check
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory reset-x RESET_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)"
 	@test "$$(cat $(FLOW_DIR)/reports/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
