@@ -11,6 +11,7 @@ include model/model.mk
 include tb/tb.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/power.mk
 
 .PHONY: all early design-files
 

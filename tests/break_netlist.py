@@ -37,3 +37,24 @@ def register_behind(netlist, port):
             break
         net = single[0]
     sys.exit('break_netlist: %s is not driven from a register through buffers alone' % port)
+
+
+def tie_clock_gates(text, cells, pattern, level="1'b1"):
+    """Ties the enable of every clock gate whose instance name matches pattern, and returns the text and the names."""
+    enables = {name: entry['clock_gate']['clock_gate_enable_pin'] for name, entry in cells.items()
+               if 'clock_gate' in entry}
+    tied = []
+
+    def edit(found):
+        cell, instance = found.group(1), found.group(2)
+        if cell not in enables or not re.search(pattern, instance.lstrip('\\')):
+            return found.group(0)
+        body, count = re.subn(r'\.%s\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)' % enables[cell],
+                              lambda _: '.%s(%s)' % (enables[cell], level), found.group(3))
+        if count != 1:
+            sys.exit('break_netlist: no enable pin on clock gate %s' % instance)
+        tied.append(instance.lstrip('\\'))
+        start, end = found.span(3)
+        return found.group(0)[:start - found.start()] + body + found.group(0)[end - found.start():]
+
+    return STATEMENT.sub(edit, text), tied
