@@ -48,14 +48,16 @@ set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
-# Chain ends, against both clocks because each chain keeps to one clock that the stitching picks
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core -max 3000 $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
-set_input_delay {*}$fabric -max 3000 -add_delay $scan_inputs
-set_input_delay {*}$fabric -min 0 -add_delay $scan_inputs
-set_output_delay {*}$core -max 3000 $scan_outputs
-set_output_delay {*}$core -min 0 $scan_outputs
-set_output_delay {*}$fabric -max 3000 -add_delay $scan_outputs
-set_output_delay {*}$fabric -min 0 -add_delay $scan_outputs
+# Chain ends, each against its own chain's clock: chain 1 holds the hclk flops and the other fifteen the clk flops
+set fabric_scan_inputs [get_ports {scan_in[1]}]
+set fabric_scan_outputs [get_ports {scan_out[1]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_input_delay {*}$fabric -max 3000 $fabric_scan_inputs
+set_input_delay {*}$fabric -min 0 $fabric_scan_inputs
+set_output_delay {*}$core -max 3000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$fabric -max 3000 $fabric_scan_outputs
+set_output_delay {*}$fabric -min 0 $fabric_scan_outputs

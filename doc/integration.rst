@@ -59,6 +59,28 @@ pins are on M9. The tile's grid must connect to the block's M9 pins and
 share the IR-drop budget of 3% with the block, whose own drop adds to the
 tile's.
 
+The block's IR-drop figure assumes that the tile's bumps land on its M9
+pins as in the table below. Each pad is 16 um square and feeds every M9 pin
+of its net that lies wholly under it, which is two or three pins at their
+pitch of 5.4 um. A bump plan that is sparser over the block, or that leaves
+out the east column of VDD bumps, needs a new drop figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - First bump centre (um, from the die's lower-left corner)
+     - Pitch (um, both ways)
+     - Bumps over the die
+   * - VDD
+     - 5.16, 18.0
+     - 43.2
+     - 28 (7 columns, 4 rows)
+   * - VSS
+     - 29.36, 39.6
+     - 43.2
+     - 24 (6 columns, 4 rows)
+
 Registers and software
 ----------------------
 
@@ -73,12 +95,35 @@ Test
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``.
 Shift mode holds ``scan_en`` and ``scan_mode`` at 1 with both clocks at
 10 ns. ``scan_mode`` also bypasses the core reset synchronizer, so ``rst_n``
-acts directly in test. One chain holds the ``hclk`` flops and the others the
-``clk`` flops, so the tester must pulse each clock for its own chains.
+acts directly in test. Chain 1 holds the ``hclk`` flops and the other fifteen the
+``clk`` flops, so the tester must pulse each clock for its own chains. The
+constraints time the ends of each chain against its own clock.
 
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC by mode) come
-from the layout flow. Until a whole sign-off run passes they are not signed
-off, and the README says which items are still open.
+``make views`` writes the hand-off views into ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``mcr.gds``
+     - the merged layout; the SRAMs stay as their abstract cells
+   * - ``mcr.lef``
+     - the abstract, with the supply pins on M9 and the signal pins on M4
+       and M5
+   * - ``mcr_slow.lib``, ``mcr_fast.lib``
+     - timing models at the slow and fast corners, each written by a layout
+       session that loaded that corner alone
+   * - ``mcr.v``, ``mcr.spef``
+     - the routed netlist without taps and fill, and its parasitics
+   * - ``mcr_func.sdc``, ``mcr_shift.sdc``
+     - the constraints of both modes
+
+The timing models are written without the constraints' driving cells, so the
+tile's own drivers are not counted twice. They leave out the path exceptions
+between the clocks, so they are tighter than the block on those paths. Until
+a whole sign-off run passes the views are not signed off, and the README says
+which items are still open.

@@ -135,6 +135,7 @@ flow-stage-checks-fail: $(SYNTH_NETLIST) $(SYNTH_SDC)
 	done
 
 flow-ci: flow-check flow-check-fails flow-stage-checks-fail
+	$(MAKE) --no-print-directory feeds-check feeds-check-fails FEEDS_DEF=$(PLACED_DEF)
 
 # Picture of a stage's DEF, drawn by OpenROAD without a display; FLOW_PICTURE_NETS=clock draws the clock nets alone
 FLOW_PICTURE_STAGE ?= place_detail
@@ -191,15 +192,79 @@ handoff-figures-fail: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	  echo "handoff-figures-fail: the $$figure share fails on $$name.def, as it must"; \
 	done
 
+# Hand-off views
+# The GDS, netlist, parasitics and both modes' constraints as built, the abstract LEF, and a Liberty timing
+# model for each corner, each written by a layout session of its own.
+VIEWS_DIR = $(FLOW_DIR)/views
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,mcr.gds mcr.v mcr.spef mcr_func.sdc mcr_shift.sdc mcr.lef mcr_slow.lib mcr_fast.lib)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef: private THREADS = 1
+$(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef &: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(SYNTH_SDC)
+	$(FLOW_ENVIRONMENT) FLOW_VIEW_CORNER=slow $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_slow.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
+
+$(VIEWS_DIR)/mcr_fast.lib: private THREADS = 1
+$(VIEWS_DIR)/mcr_fast.lib: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(SYNTH_SDC)
+	$(FLOW_ENVIRONMENT) FLOW_VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_fast.log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
+
+$(VIEWS_DIR)/mcr.gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/mcr.v: $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/mcr.spef: $(FINAL_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/mcr_func.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/mcr_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# IR-drop feed points
+# The tile's bumps (doc/integration.rst, Power) sit on a 43.2 um lattice for each supply, VSS half a pitch off
+# VDD both ways, with a 16 um pad. Each feeds the block's M9 pins of its net that lie under the pad, at points
+# 2 um apart along them. feeds writes the list into the sign-off configuration, and feeds-check holds the
+# committed list to the layout's pins; the pins exist from the power grid on, so CI checks the placed DEF.
+# feeds-check-fails moves every VSS pin 2.7 um east in a copy of the DEF, and must see the check fail.
+FEEDS_FILE = signoff/mcr.feeds.toml
+BUMP_PLAN = --pitch 43.2 --pad 16 --step 2.0 --bump VDD:5.16,18.0 --bump VSS:29.36,39.6
+FEEDS_DEF = $(FINAL_DEF)
+BUMP_FEEDS = python3 scripts/bump_feeds.py $(BUMP_PLAN) --out $(FEEDS_FILE)
+
+.PHONY: feeds feeds-check feeds-check-fails
+
+feeds: $(FEEDS_DEF)
+	$(BUMP_FEEDS) $(FEEDS_DEF)
+
+feeds-check: $(FEEDS_DEF)
+	$(BUMP_FEEDS) --check $(FEEDS_DEF)
+
+feeds-check-fails: $(FEEDS_DEF)
+	@mkdir -p $(FLOW_DIR)/altered
+	python3 scripts/bump_feeds.py --shift-net VSS --shift 2700 $(FEEDS_DEF) --alter $(FLOW_DIR)/altered/shifted_vss.def
+	@if $(BUMP_FEEDS) --check $(FLOW_DIR)/altered/shifted_vss.def; then \
+	  echo "feeds-check-fails: the feed check passed on shifted_vss.def"; exit 1; fi; \
+	  echo "feeds-check-fails: the feed check fails on shifted_vss.def, as it must"
+
 # Sign-off
 # From a clean checkout: synthesis, the whole layout flow to GDS, the sign-off command, the hand-off figures and
 # the own checks of the routed netlist (floorplan and scan targets, scan shift, four-state reset). All run even
 # when the first fails, and the target fails if any does.
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/reports
+	$(MAKE) --no-print-directory feeds-check
 	-signoff run $(SIGNOFF_CONFIG); echo $$? > $(FLOW_DIR)/reports/signoff.status
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff-figures
 	$(MAKE) --no-print-directory flow-check
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) --no-print-directory reset-x RESET_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)"
+	$(MAKE) --no-print-directory idle-power
 	@test "$$(cat $(FLOW_DIR)/reports/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }

@@ -37,10 +37,18 @@ foreach master [list $bank_master $queue_master] {
         -halo [list $bank_halo_x $bank_halo_y $bank_halo_x $bank_halo_y]
     add_pdn_connect -grid macro_$master -layers {M4 M5}
 }
-add_pdn_stripe -grid macro_$queue_master -layer M5 -width [dict get $strap_queue_m5 width] \
-    -spacing [dict get $strap_queue_m5 spacing] -pitch [dict get $strap_queue_m5 pitch] \
-    -offset [dict get $strap_queue_m5 offset]
+#
+# The corner queues still dropped 14 mV on their own path from the mesh, most of it in the one M7 strap of
+# each net that crosses a queue (run 13). So their grid also has M6 and M7 straps of its own, joined to the
+# core's M8 straps above.
+foreach layer {M5 M6 M7} {
+    set strap [set strap_queue_[string tolower $layer]]
+    add_pdn_stripe -grid macro_$queue_master -layer $layer -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid macro_$queue_master -layers {M5 M6}
+add_pdn_connect -grid macro_$queue_master -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid macro_$queue_master -layers {M7 M8}
 
 pdngen -failed_via_report $build_dir/reports/pdn.failed_vias.rpt
 

@@ -176,6 +176,13 @@ dict for {domain flops} $domains {
 }
 set chains [lsort -integer -decreasing -index 0 $chains]
 
+# The constraints time the ends of chain 1 against hclk and the others against clk, so the one hclk chain
+# must come second from the north, as the config block's place in the north-west corner puts it.
+set fabric_chains [lsearch -all -index 1 $chains hclk/*]
+if {$fabric_chains ne {1}} {
+    flow_fail "the hclk flops are on chains {$fabric_chains}, where the constraints expect chain 1 alone"
+}
+
 # Stitching
 # Chain k runs from scan_in[k] to scan_out[k], both on the west edge at band k. Each end gets a buffer at
 # its port. The existing output buffer of scan_out[k] is reused and its tie cell removed.

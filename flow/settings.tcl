@@ -97,12 +97,15 @@ set rail_width 0.018
 set rail_pitch 0.54
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_queue_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set strap_queue_m6 {width 0.288 spacing 0.096 pitch 2.16 offset 0.5}
+set strap_queue_m7 {width 0.544 spacing 0.288 pitch 2.16 offset 0.4}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.288 pitch 10.8 offset 1.5}
-# M8 and M9 carry power alone, at twice the pitch of run 9: with straps every 21.6 um the static drop reached
-# 12.8% of VDD in the north-east corner, most of it along the M9 strap from the nearest bump.
-set strap_m8 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
-set strap_m9 {width 1.6 spacing 1.0 pitch 10.8 offset 3.0}
+# M8 and M9 carry power alone, so they are as wide and as close as the deck allows (2 um at most, 1 um apart).
+# Sign-off gives M9 the same 0.4 ohm a square as M7, so the mesh spreads a bump's current only as far as its
+# metal share allows: at 1.6 um every 10.8 um the two corners farthest from a bump dropped 3.2% and 5.1% (run 13).
+set strap_m8 {width 1.7 spacing 1.0 pitch 5.4 offset 1.5}
+set strap_m9 {width 1.7 spacing 1.0 pitch 5.4 offset 1.5}
 
 # Via cut pitches above M6. The default arrays break the deck's V6 spacing and the M8-M9 via rule.
 set cut_pitch_m6_m7 0.078
