@@ -254,17 +254,21 @@ feeds-check-fails: $(FEEDS_DEF)
 	  echo "feeds-check-fails: the feed check fails on shifted_vss.def, as it must"
 
 # Sign-off
-# From a clean checkout: synthesis, the whole layout flow to GDS, the sign-off command, the hand-off figures and
-# the own checks of the routed netlist (floorplan and scan targets, scan shift, four-state reset). All run even
-# when the first fails, and the target fails if any does.
+# From a clean checkout: synthesis, the whole layout flow to GDS, the feed-point check, the sign-off command, the
+# hand-off views and figures, and the own checks of the routed netlist (floorplan and scan targets, scan shift,
+# four-state reset, idle power). All run even when one fails, and the target fails if any does.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, which later runs are held to.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OWN_CHECKS = views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
+  "reset-x RESET_NETLISTS='$(SYNTH_NETLIST) $(FINAL_NETLIST)'" idle-power
+
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/reports
-	$(MAKE) --no-print-directory feeds-check
-	-signoff run $(SIGNOFF_CONFIG); echo $$? > $(FLOW_DIR)/reports/signoff.status
-	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory handoff-figures
-	$(MAKE) --no-print-directory flow-check
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory reset-x RESET_NETLISTS="$(SYNTH_NETLIST) $(FINAL_NETLIST)"
-	$(MAKE) --no-print-directory idle-power
-	@test "$$(cat $(FLOW_DIR)/reports/signoff.status)" = 0 || { echo "signoff: the sign-off command failed"; exit 1; }
+	@failed=""; \
+	$(MAKE) --no-print-directory feeds-check || failed="$$failed feeds-check"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  eval $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"
