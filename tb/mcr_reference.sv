@@ -98,8 +98,9 @@ module mcr_reference (
       $display("BENCH FAIL at %0.3f ns, cycle %0d: %s", $realtime, cycle, what);
   endfunction
 
-  // Clocks
+  // Clocks, with the core cycle seen at each of the last four hclk edges
   int  hcycle;
+  int  hclk_cycle [4];
   real clk_period;
   real hclk_period;
   real clk_last;
@@ -174,7 +175,6 @@ module mcr_reference (
   int         cap_loose_until [4];
   int         base_low [COUNTERS];
   int         base_high [COUNTERS];
-  int         base_high_at [COUNTERS];
   bit         counter_unknown [COUNTERS];
   int         error_clear_start [5];
   int         error_clear_end [5];
@@ -190,7 +190,6 @@ module mcr_reference (
   int          late_end [$];
   int          late_base_low [$];
   int          late_base_high [$];
-  int          late_base_high_at [$];
   bit          late_unknown [$];
 
   // AHB-Lite slave model
@@ -294,7 +293,6 @@ module mcr_reference (
     late_end.delete();
     late_base_low.delete();
     late_base_high.delete();
-    late_base_high_at.delete();
     late_unknown.delete();
     ctrl_a = 1'b1;
     ctrl_b = 1'b1;
@@ -307,7 +305,6 @@ module mcr_reference (
     for (int k = 0; k < COUNTERS; k++) begin
       base_low[k] = 0;
       base_high[k] = 0;
-      base_high_at[k] = -1;
       counter_unknown[k] = 0;
     end
     for (int e = 0; e < 5; e++) begin
@@ -700,11 +697,6 @@ module mcr_reference (
 
     for (int k = 0; k < TOTALS; k++)
       history[k][cycle % HISTORY] = total[k];
-    for (int k = 0; k < COUNTERS; k++)
-      if (base_high_at[k] >= 0 && cycle >= base_high_at[k]) begin
-        base_high[k] = at(k, base_high_at[k]);
-        base_high_at[k] = -1;
-      end
 
     while (check_edge.size() > 0 && check_edge[0] <= cycle - LEAD)
       judge_credit();
@@ -844,7 +836,6 @@ module mcr_reference (
       late_end.push_back(end_cycle);
       late_base_low.push_back((v >= 0) ? base_low[v] : 0);
       late_base_high.push_back((v >= 0) ? base_high[v] : 0);
-      late_base_high_at.push_back((v >= 0) ? base_high_at[v] : -1);
       late_unknown.push_back((v >= 0) ? counter_unknown[v] : 0);
     end
   endfunction
@@ -859,7 +850,6 @@ module mcr_reference (
     int high;
     int cleared_low;
     int cleared_high;
-    int cleared_high_at;
     bit unknown;
 
     addr = late_addr.pop_front();
@@ -868,7 +858,6 @@ module mcr_reference (
     end_cycle = late_end.pop_front();
     cleared_low = late_base_low.pop_front();
     cleared_high = late_base_high.pop_front();
-    cleared_high_at = late_base_high_at.pop_front();
     unknown = late_unknown.pop_front();
     if (addr == A_FREE_CELLS) begin
       low = cells - at(T_ISSUED, end_cycle + 3) + at(T_DONE, start_cycle - LAG);
@@ -883,8 +872,6 @@ module mcr_reference (
       k = counter_of(addr);
       if (k < 0 || unknown)
         return;
-      if (cleared_high_at >= 0)
-        cleared_high = at(k, cleared_high_at);
       low = at(k, start_cycle - LAG) - cleared_high;
       high = at(k, end_cycle + 2) - cleared_low;
       if (low < 0)
@@ -894,7 +881,11 @@ module mcr_reference (
     end
   endfunction
 
-  function automatic void apply_write(input logic [11:0] addr, input logic [31:0] value, input int start_cycle, input int end_cycle);
+  // A core-side write lands at the core edge where the acknowledge rises (design specification,
+  // Register crossing). The fabric samples the acknowledge at the third hclk edge before the
+  // transfer ends, so only port events up to the core cycle seen at that edge can be lost to a clear.
+  function automatic void apply_write(input logic [11:0] addr, input logic [31:0] value, input int start_cycle, input int end_cycle,
+                                      input int landed_cycle);
     int v;
     int k;
 
@@ -917,8 +908,7 @@ module mcr_reference (
       k = counter_of(addr);
       if (k >= 0) begin
         base_low[k] = at(k, start_cycle - LAG);
-        base_high_at[k] = end_cycle + 2;
-        base_high[k] = at(k, end_cycle + 2);
+        base_high[k] = at(k, landed_cycle);
         counter_unknown[k] = 0;
       end
     end
@@ -1004,7 +994,7 @@ module mcr_reference (
         end
         if (!resp && must_okay) begin
           if (dp_write)
-            apply_write(dp_addr, dp_wdata, dp_start_cycle, cycle);
+            apply_write(dp_addr, dp_wdata, dp_start_cycle, cycle, hclk_cycle[(hcycle + 1) % 4]);
           else
             check_read(dp_addr, rdata, dp_start_cycle, cycle);
         end else if (!resp && dp_write)
@@ -1022,6 +1012,7 @@ module mcr_reference (
     bit okay_read_end;
 
     hcycle++;
+    hclk_cycle[hcycle % 4] = cycle;
     if (hclk_last >= 0.0)
       hclk_period = $realtime - hclk_last;
     hclk_last = $realtime;

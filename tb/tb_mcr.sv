@@ -1551,6 +1551,9 @@ module tb_mcr;
   task automatic run_registers();
     logic [31:0] data;
     logic [11:0] unmapped [] = '{12'h008, 12'h00C, 12'h0FC, 12'h10C, 12'h130, 12'h13C, 12'h160, 12'h200, 12'h800, 12'hFFC};
+    logic [11:0] counters [] = '{A_IN_PACKETS, A_IN_FLITS, A_LINK_ERRORS, A_EG_FLITS0, A_EG_FLITS0 + 12'd4, A_EG_FLITS0 + 12'd8,
+                                 A_EG_FLITS0 + 12'd12, A_EG_FLITS0 + 12'd16, A_EG_FLITS0 + 12'd20, A_EG_FLITS0 + 12'd24,
+                                 A_EG_FLITS0 + 12'd28};
     int ids [$];
     int id;
 
@@ -1749,6 +1752,29 @@ module tb_mcr;
     u_upstream.source_on = 0;
     wait_drained(2000);
     check_quiet_state("after clearing counters under traffic");
+
+    // The read waits until the traffic has drained, so that the reference can hold the counter to
+    // every event after the clear landed, not only to those older than its own lag
+    begin_case("registers: a counter cleared under traffic keeps every event that follows the clear");
+    u_upstream.source_depth = 3;
+    source(4'b1011, 0, 3, 8);
+    for (int round = 0; round < 2; round++)
+      foreach (counters[n]) begin
+        u_upstream.source_on = 1;
+        if (counters[n] == A_LINK_ERRORS)
+          for (int k = 0; k < 60; k++)
+            u_upstream.push_orphan(2);
+        clocks(40 + $urandom_range(20));
+        write(counters[n], $urandom);
+        clocks(30);
+        u_upstream.source_on = 0;
+        wait_drained(2000);
+        clocks(20);
+        read(counters[n], data);
+        note($sformatf("%s reads %0d after a clear under traffic", u_reference.name_of(counters[n]), data));
+      end
+    write(A_ERROR, 32'h1F);
+    check_quiet_state("after the counters cleared under traffic");
 
     begin_case("registers: accesses while the core is in reset");
     fork
