@@ -490,6 +490,12 @@ def main():
     parser.add_argument('--tie-gates', help='ties on the clock gates whose instance names match, for a bad input')
     parser.add_argument('--timeout', type=float, default=1800, help='seconds for each run')
     arguments = parser.parse_args()
+
+    # The runs start inside the folder, so every path is made absolute first
+    for name in ('netlist', 'spef', 'def_file', 'sdc', 'folder', 'power_script'):
+        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+    for name in ('liberty', 'macro_liberty', 'models', 'rtl', 'bench'):
+        setattr(arguments, name, [os.path.abspath(path) for path in getattr(arguments, name)])
     try:
         return check(arguments)
     except CannotRun as error:

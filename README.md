@@ -9,38 +9,40 @@ sit behind an AHB-Lite port on a second, asynchronous clock. The block is
 one flat level, `mcr`, in ASAP7 at 1.0625 GHz, with 51,654 cells after
 synthesis and 18 macros.
 
-**The block is not signed off.** The last whole sign-off run (layout run 13)
-passed 26 checks and failed two: static IR drop at the two east-corner
-descriptor queues, and the mutant score (25 of 30 caught, 26 needed). Both
-stand in `signoff/pending`, and the run records are in `runs/`.
+**Sign-off.** The whole sign-off run of layout run 15, made by `make signoff`
+from a clean checkout at commit 85da540, ended `SIGNOFF PASS`, and every own
+check passed (`runs/run15.rst`). `signoff/pending` is empty. The RTL is
+frozen as of commit 76ccd62 (`runs/rtl_freeze.rst`): from here on an RTL
+change needs a reason from a report, a review finding or a failing test,
+given in its commit. The SRAM views are abstract and typical-only, so the
+figures that rest on them (SRAM paths, power, IR drop) are estimates.
 
-![Routed layout of run 12](runs/run12_final.png)
+![Routed layout of run 15](runs/run15_final.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed, extracted | 941 ps | setup slack +3.6 ps | sign-off of layout run 13 |
-| Hold, both modes, slow and fast corners | met | worst +8.8 ps (fast corner) | sign-off of layout run 13 |
-| Core-clock insertion delay | at most 350 ps | 315.2 ps to the latest pin | own script on layout run 13 |
-| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 57.1 ps | own script on layout run 13 |
-| Hold buffers | under 10% of cell area | 4.37% | own script on layout run 13 |
-| SLVT share | at most 28% of cells | 3.31% | own script on layout run 13 |
-| Static IR drop per rail | at most 3% | VDD 3.15%, VSS 5.06% (missed) | sign-off of layout run 13 |
-| DRC, LVS, antennas | clean | clean | sign-off of layout run 13 |
-| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency` |
-| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload` |
-| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single` |
-| Outline | 3:2, 48% starting utilization | die 270.972 x 180.630 um (1.500), 48.1% | layout run 13 |
-| Cells | about 50,000 | 51,636 at 10 banks (56,275 at 12) | layout run 13, `runs/bank_count.rst` |
-| Idle power | at most 15% of full load | not yet measured | |
-| Coverage | 90% of lines and branches | 100% and 97.6% | CI sign-off checks at commit a99f344 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (missed), 17 of 20 | CI sign-off checks at commit a99f344 |
+| Core clock, slow corner, routed, extracted | 941 ps | setup slack +36.5 ps | sign-off of layout run 15 |
+| Hold, both modes, slow and fast corners | met | worst +10.0 ps (fast corner) | sign-off of layout run 15 |
+| Core-clock insertion delay | at most 350 ps | 292.9 ps to the latest pin | own script on layout run 15 |
+| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 37.9 ps | own script on layout run 15 |
+| Hold buffers | under 10% of cell area | 3.77% | own script on layout run 15 |
+| SLVT share | at most 28% of cells | 3.77% | own script on layout run 15 |
+| Standard-cell idle power | at most 15% of full load | 4.10% (1.083 of 26.422 mW, TT) | own script on layout run 15 |
+| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | sign-off of layout run 15 |
+| DRC, LVS, antennas | clean | clean | sign-off of layout run 15 |
+| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, sign-off of run 15 |
+| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, sign-off of run 15 |
+| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, sign-off of run 15 |
+| Outline | 3:2, 48% starting utilization | die 270.972 x 180.630 um (1.500), core 266.652 x 176.310 um, 48.1% | layout run 15 |
+| Cells | about 50,000 | 51,636 at 10 banks (56,275 at 12) | layout run 15, `runs/bank_count.rst` |
+| Coverage | 90% of lines and branches | 100% and 97.6% | sign-off of layout run 15 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off of layout run 15 |
 
-The bench figures come from the testbench at commit 1a3f830, where all
-twelve runs pass. The IR-drop figures rest on an assumed bump grid (a pad on
-a 43.2 um grid per net), since the tile's bump map is not known yet, and on
-the kit's abstract SRAM models; they are estimates.
+The IR-drop figure assumes the tile's bump plan of `doc/integration.rst`
+(Power): a 16 um pad on a 43.2 um lattice per net, feeding the M9 pins
+under it. A sparser plan needs a new figure.
 
 ## Using the repository
 
@@ -54,8 +56,11 @@ and stage checks, the equivalence proof of the placed netlist against the
 RTL, and the early sign-off of constraints and taps on the placed design.
 `make` alone synthesizes, proves equivalence and runs the early sign-off.
 `make signoff` builds from a clean checkout to GDS (about three minutes of
-layout on eight cores), runs the whole sign-off command and the hand-off
-figures (clock insertion and skew, hold-buffer and SLVT shares), outside CI.
+layout on eight cores), checks the IR feed points, runs the whole sign-off
+command, writes the hand-off views (`make views`: GDS, LEF, Liberty per
+corner, netlist, SPEF, SDC) and runs the own checks (clock insertion and
+skew, hold-buffer and SLVT shares, floorplan and scan targets, scan shift,
+four-state reset, idle power), outside CI; it took 28 minutes for run 15.
 `make scan-shift` and `make reset-x` flush every scan chain and check the
 control outputs after a four-state reset on the placed netlist.
 `make model` runs the protocol models (Debian package `rumur`), outside CI.
