@@ -9,6 +9,7 @@ THREADS ?= 4
 # Layout and simulation
 # $(LAYOUT_RUN) SCRIPT runs a Tcl script in the router; $(SIMULATE) FILES --top TOP runs a testbench.
 LAYOUT_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+LAYOUT_VERSION = $(shell $(LAYPNR) --version)
 SIMULATE = $(POPPY) sim --threads $(THREADS)
 
 # Kit
