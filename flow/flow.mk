@@ -1,5 +1,5 @@
 # Layout flow of mcr, one script a stage, each from the checkpoint of the stage before.
-# Needs tools/tools.mk (LAYOUT_RUN, LAYPNR, content_stamp) and the synthesized netlist.
+# Needs tools/tools.mk (LAYOUT_RUN, LAYOUT_VERSION, content_stamp) and the synthesized netlist.
 
 FLOW_DIR = build/flow
 FLOW_SETTINGS = flow/settings.tcl flow/common.tcl tools/layout_options.tcl
@@ -30,7 +30,7 @@ $(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
 define flow_stage
 $(FLOW_DIR)/$(1).inputs: private THREADS = $(FLOW_THREADS)
 $(FLOW_DIR)/$(1).inputs: content_check $(2) flow/$(1).tcl $(FLOW_SETTINGS)
-	$$(call content_stamp,flow/$(1).tcl $(FLOW_SETTINGS) $(2),$$(LAYOUT_RUN) $$(shell $$(LAYPNR) --version))
+	$$(call content_stamp,flow/$(1).tcl $(FLOW_SETTINGS) $(2),$$(LAYOUT_RUN) $$(LAYOUT_VERSION))
 
 $(FLOW_DIR)/$(1).odb: private THREADS = $(FLOW_THREADS)
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
