@@ -83,3 +83,9 @@ min = 950
 [[goal]]
 figure = "bench_unloaded_head_latency_cycles"
 max = 12
+
+# Outline at 48% starting utilization and 3:2, fixed at RTL freeze (die 270.972 x 180.630 um, 48,946 um2;
+# exactly 48% gives at most 49,100 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 49100
