@@ -153,7 +153,7 @@ flow-congestion-picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).odb
 	@echo "picture: $(FLOW_DIR)/$(FLOW_PICTURE_STAGE).congestion.png"
 
 # Hand-off figures
-# The core clock's insertion delay and skew at the slow corner, on the routed netlist with its extracted
+# The core clock's insertion delay and skew at the slow and fast corners, on the routed netlist with its extracted
 # parasitics, and the hold-buffer and SLVT shares of the final DEF, each against the specification's limit.
 # handoff-figures-fail shows each check failing on a bad copy: the west arm of the clock spine with 20 times its
 # capacitance, every hold buffer made a BUFx24, every LVT cell made SLVT.
@@ -168,8 +168,11 @@ CELL_SHARE = python3 scripts/cell_share.py
 
 handoff-figures: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/reports
-	FIGURES_SPEF=$(FINAL_SPEF) $(CLOCK_FIGURES) > $(FLOW_DIR)/reports/clock_figures.txt 2>&1; status=$$?; \
-	  grep -E '^(clock figures|PASS|FAIL)' $(FLOW_DIR)/reports/clock_figures.txt; exit $$status
+	@for corner in slow fast; do \
+	  FIGURES_CORNER=$$corner FIGURES_SPEF=$(FINAL_SPEF) $(CLOCK_FIGURES) > $(FLOW_DIR)/reports/clock_figures_$$corner.txt 2>&1; \
+	  status=$$?; grep -E '^(clock figures|PASS|FAIL)' $(FLOW_DIR)/reports/clock_figures_$$corner.txt; \
+	  [ $$status -eq 0 ] || exit $$status; \
+	done
 	$(CELL_SHARE) hold --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(HOLD_SHARE_LIMIT)
 	$(CELL_SHARE) slvt --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(SLVT_SHARE_LIMIT)
 
