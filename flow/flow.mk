@@ -196,39 +196,139 @@ handoff-figures-fail: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	done
 
 # Hand-off views
-# The GDS, netlist, parasitics and both modes' constraints as built, the abstract LEF, and a Liberty timing
-# model for each corner, each written by a layout session of its own.
+# Each written by a layout session of its own at one corner: both modes' constraints as the timer resolves them behind
+# the tree, the abstract LEF at the slow corner, and a Liberty timing model at each corner. The GDS, netlist and
+# parasitics are copies, the last with its date taken out, so that a view built twice is the same file.
 VIEWS_DIR = $(FLOW_DIR)/views
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,mcr.gds mcr.v mcr.spef mcr_func.sdc mcr_shift.sdc mcr.lef mcr_slow.lib mcr_fast.lib)
+VIEW_SDC = $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS_DIR)/mcr_$(mode)_$(corner).sdc))
+COMMITTED_VIEWS = $(addprefix $(VIEWS_DIR)/,mcr.lef mcr_slow.lib mcr_fast.lib)
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,mcr.gds mcr.v mcr_slow.spef mcr_fast.spef) $(VIEW_SDC) $(COMMITTED_VIEWS)
+VIEW_INPUTS = $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(FLOW_SETTINGS)
+VIEW_SESSION = $(FLOW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/views.tcl
 
-.PHONY: views
-views: $(VIEW_FILES)
+.PHONY: views views-check views-check-fails views-commit
+views: $(VIEW_FILES) views-check
+
+# $(call view_sdc,MODE,CORNER)
+define view_sdc
+$(VIEWS_DIR)/mcr_$(1)_$(2).sdc: private THREADS = 1
+$(VIEWS_DIR)/mcr_$(1)_$(2).sdc: $(VIEW_INPUTS) constraints/$(1).sdc
+	@mkdir -p $(FLOW_DIR)/logs
+	FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(1) $$(VIEW_SESSION) > $(FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 || \
+	  { tail -20 $(FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call view_sdc,$(mode),$(corner)))))
 
 $(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef: private THREADS = 1
-$(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef &: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(SYNTH_SDC)
-	$(FLOW_ENVIRONMENT) FLOW_VIEW_CORNER=slow $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_slow.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
+$(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef &: $(VIEW_INPUTS) $(VIEWS_DIR)/mcr_func_slow.sdc
+	FLOW_VIEW_CORNER=slow $(VIEW_SESSION) > $(FLOW_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
 
 $(VIEWS_DIR)/mcr_fast.lib: private THREADS = 1
-$(VIEWS_DIR)/mcr_fast.lib: $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(SYNTH_SDC)
-	$(FLOW_ENVIRONMENT) FLOW_VIEW_CORNER=fast $(LAYOUT_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_fast.log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
+$(VIEWS_DIR)/mcr_fast.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/mcr_func_fast.sdc
+	FLOW_VIEW_CORNER=fast $(VIEW_SESSION) > $(FLOW_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
+
+# The GDS writer stamps the library and each cell with the time of writing. The copy gets zeros there.
+define GDS_WITHOUT_DATES
+import sys
+data = bytearray(open(sys.argv[1], "rb").read())
+at = 0
+while at < len(data):
+    size = int.from_bytes(data[at:at + 2], "big")
+    if size < 4 or at + size > len(data):
+        sys.exit(f"{sys.argv[1]}: broken record at byte {at}")
+    if data[at + 2] in (0x01, 0x05) and size == 28:
+        data[at + 4:at + 28] = bytes(24)
+    at += size
+open(sys.argv[2], "wb").write(data)
+endef
+export GDS_WITHOUT_DATES
 
 $(VIEWS_DIR)/mcr.gds: $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	python3 -c "$$GDS_WITHOUT_DATES" $< $@
 $(VIEWS_DIR)/mcr.v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
-$(VIEWS_DIR)/mcr.spef: $(FINAL_SPEF)
+
+# The kit has one set of extraction rules, so both corners get the same nominal parasitics
+$(VIEWS_DIR)/mcr_slow.spef $(VIEWS_DIR)/mcr_fast.spef: $(FINAL_SPEF)
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/mcr_func.sdc: constraints/func.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
-$(VIEWS_DIR)/mcr_shift.sdc: constraints/shift.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	sed -e '1,20s/^\*DATE .*/*DATE ""/' $< > $@
+
+# Copies the committed views from the last build, to be committed with the change that moved them
+views-commit: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+	@echo "views-commit: views/ now holds the built $(notdir $^)"
+
+# View check
+# The LEF against the DEF, each Liberty model's port arcs against the block's own timing at its corner, and each
+# resolved constraint file against its source, in one session each, and against sign-off's slacks.
+# views-check-fails runs the same on altered copies and must see each fail.
+VIEWS_CHECK_DIR = build/views-check
+VIEWS_SIGNOFF_REPORT = build/signoff/mcr/report.json
+CHECK_VIEWS = python3 scripts/check_views.py
+# $(call view_timing,CORNER,KIND,SDC,OUT)
+view_timing = CHECK_CORNER=$(1) CHECK_KIND=$(2) CHECK_SDC=$(abspath $(3)) CHECK_SPEF=$(abspath $(VIEWS_DIR)/mcr_$(1).spef) \
+  CHECK_OUT=$(abspath $(4)) $(FLOW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/check_views.tcl > $(4).log 2>&1 || \
+  { tail -20 $(4).log; exit 1; }
+
+views-check: private THREADS = 1
+views-check: $(VIEW_FILES) $(FINAL_DEF)
+	@mkdir -p $(VIEWS_CHECK_DIR)/sessions
+	@for mode in func shift; do for corner in slow fast; do \
+	  $(call view_timing,$$corner,slack,$(VIEWS_DIR)/mcr_$${mode}_$$corner.sdc,$(VIEWS_CHECK_DIR)/sessions/$$mode.$$corner.resolved.txt); \
+	  $(call view_timing,$$corner,slack,constraints/$$mode.sdc,$(VIEWS_CHECK_DIR)/sessions/$$mode.$$corner.source.txt); \
+	done; done
+	@$(call view_timing,fast,slack,$(VIEWS_DIR)/mcr_func_slow.sdc,$(VIEWS_CHECK_DIR)/sessions/func.fast.crossed.txt)
+	@for corner in slow fast; do \
+	  $(CHECK_VIEWS) arcs-sdc --model-sdc $(VIEWS_DIR)/model_$$corner.sdc --out $(VIEWS_CHECK_DIR)/arcs_$$corner.sdc && \
+	  $(call view_timing,$$corner,arcs,$(VIEWS_CHECK_DIR)/arcs_$$corner.sdc,$(VIEWS_CHECK_DIR)/arcs_$$corner.txt) || exit 1; \
+	done
+	@failed=""; \
+	$(CHECK_VIEWS) lef --lef $(VIEWS_DIR)/mcr.lef --def $(FINAL_DEF) || failed="$$failed lef"; \
+	for corner in slow fast; do \
+	  $(CHECK_VIEWS) arcs --lib $(VIEWS_DIR)/mcr_$$corner.lib --block $(VIEWS_CHECK_DIR)/arcs_$$corner.txt \
+	    --sdc $(VIEWS_CHECK_DIR)/arcs_$$corner.sdc --corner $$corner || failed="$$failed liberty-$$corner"; \
+	done; \
+	$(CHECK_VIEWS) timing --sessions $(VIEWS_CHECK_DIR)/sessions --views $(VIEWS_DIR) --report $(VIEWS_SIGNOFF_REPORT) \
+	  || failed="$$failed constraints"; \
+	if [ -n "$$failed" ]; then echo "views-check: failed:$$failed"; exit 1; fi; \
+	echo "views-check: every view agrees with the block"
+
+# Altered copies: one LEF pin gone, one setup arc 20 ps too large, one ingress budget 100 ps too large, one ingress
+# budget against the clock port instead of a register, and sign-off's report without one figure or with one that
+# is no number
+VIEWS_ALTERED = $(VIEWS_CHECK_DIR)/altered
+views-check-fails: private THREADS = 1
+views-check-fails: views-check
+	@rm -rf $(VIEWS_ALTERED) && mkdir -p $(VIEWS_ALTERED)
+	$(CHECK_VIEWS) alter lef_pin $(VIEWS_DIR)/mcr.lef $(VIEWS_ALTERED)/mcr.lef
+	$(CHECK_VIEWS) alter lib_arc $(VIEWS_DIR)/mcr_slow.lib $(VIEWS_ALTERED)/mcr_slow.lib
+	$(CHECK_VIEWS) alter report_figure $(VIEWS_SIGNOFF_REPORT) $(VIEWS_ALTERED)/no_figure.json
+	$(CHECK_VIEWS) alter report_text $(VIEWS_SIGNOFF_REPORT) $(VIEWS_ALTERED)/text_figure.json
+	@for case in sdc_delay sdc_reference; do \
+	  mkdir -p $(VIEWS_ALTERED)/$$case && cp $(VIEWS_CHECK_DIR)/sessions/*.txt $(VIEWS_ALTERED)/$$case/ && \
+	  $(CHECK_VIEWS) alter $$case $(VIEWS_DIR)/mcr_func_slow.sdc $(VIEWS_ALTERED)/$$case/mcr_func_slow.sdc && \
+	  $(call view_timing,slow,slack,$(VIEWS_ALTERED)/$$case/mcr_func_slow.sdc,$(VIEWS_ALTERED)/$$case/func.slow.resolved.txt) \
+	  || exit 1; \
+	done
+	@expect() { name=$$1; item=$$2; shift 2; "$$@" > $(VIEWS_ALTERED)/$$name.out 2>&1; status=$$?; \
+	  grep -E '^FAIL' $(VIEWS_ALTERED)/$$name.out; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL $$item" $(VIEWS_ALTERED)/$$name.out; then \
+	    echo "views-check-fails: the check did not fail $$item on $$name (exit $$status)"; exit 1; fi; \
+	  echo "views-check-fails: $$name fails $$item, as it must"; }; \
+	expect lef_pin lef_pins $(CHECK_VIEWS) lef --lef $(VIEWS_ALTERED)/mcr.lef --def $(FINAL_DEF) && \
+	expect lib_arc liberty_arcs_slow $(CHECK_VIEWS) arcs --lib $(VIEWS_ALTERED)/mcr_slow.lib \
+	  --block $(VIEWS_CHECK_DIR)/arcs_slow.txt --sdc $(VIEWS_CHECK_DIR)/arcs_slow.sdc --corner slow && \
+	expect sdc_delay sdc_source_func_slow $(CHECK_VIEWS) timing --sessions $(VIEWS_ALTERED)/sdc_delay \
+	  --views $(VIEWS_DIR) --report $(VIEWS_SIGNOFF_REPORT) && \
+	expect sdc_reference sdc_source_func_slow $(CHECK_VIEWS) timing --sessions $(VIEWS_ALTERED)/sdc_reference \
+	  --views $(VIEWS_DIR) --report $(VIEWS_SIGNOFF_REPORT) && \
+	expect no_figure sdc_signoff_hold_func_fast $(CHECK_VIEWS) timing --sessions $(VIEWS_CHECK_DIR)/sessions \
+	  --views $(VIEWS_DIR) --report $(VIEWS_ALTERED)/no_figure.json && \
+	expect text_figure sdc_signoff_setup_shift_slow $(CHECK_VIEWS) timing --sessions $(VIEWS_CHECK_DIR)/sessions \
+	  --views $(VIEWS_DIR) --report $(VIEWS_ALTERED)/text_figure.json
 
 # IR-drop feed points
 # The tile's bumps (doc/integration.rst, Power) sit on a 43.2 um lattice for each supply, VSS half a pitch off
@@ -265,7 +365,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS = views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
   "reset-x RESET_NETLISTS='$(SYNTH_NETLIST) $(FINAL_NETLIST)'" idle-power
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(COMMITTED_VIEWS)
 	@mkdir -p $(FLOW_DIR)/reports
 	@failed=""; \
 	$(MAKE) --no-print-directory feeds-check || failed="$$failed feeds-check"; \

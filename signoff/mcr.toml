@@ -113,3 +113,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the 16 chains are stitched after the first global placement, and the RTL ties scan_out low until then"
+
+# Hand-off views, committed for the chip and rebuilt by make views
+[[rebuilt]]
+committed = "views/mcr.lef"
+built = "$flow/views/mcr.lef"
+
+[[rebuilt]]
+committed = "views/mcr_*.lib"
+built = "$flow/views/mcr_*.lib"
