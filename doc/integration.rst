@@ -2,68 +2,86 @@ Integration notes
 =================
 
 Polokwane-MCR is placed once in each router tile, eight times per die. This
-page collects what the tile and the chip must provide and what they can rely
-on. The port behaviour itself is in the interface specification.
+page is for the engineer who places those copies: what the block occupies,
+what the tile and the chip must provide, and what they can rely on. The port
+behaviour itself is in the interface specification. Figures are from layout
+run 15 unless a row says otherwise.
 
-Clocks and resets
------------------
-
-* ``clk`` (941 ps) and ``hclk`` (2.5 ns) may come from unrelated sources.
-  Both pins are at the west end of the north edge. The block's own clock
-  distribution starts at those pins, so the tile sees the insertion delay
-  given in the hand-off figures, measured to every flop and SRAM clock pin.
-* Both resets must be asserted at power-up. The fabric side starts in an
-  unknown state until ``hresetn`` has been low for 4 ``hclk`` cycles, and
-  the core needs ``rst_n`` low for 16 ``clk`` cycles with ``clk`` running.
-* ``rst_n`` may be asserted without regard to ``clk``. ``hresetn`` must be
-  released in step with ``hclk``, as AHB-Lite requires, because the slave
-  takes a transfer in the first cycle after it.
-* A core reset voids the credit state of both links. The upstream port and
-  the eight downstream ports must be reset together with the core, and the
-  downstream ports must send their initial credits no sooner than four
-  cycles after they see ``rst_n`` released.
-
-Link budgets
-------------
+Outline and pins
+----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget at the block
-   * - ``in_*`` (flit)
-     - input 425 ps after the clock edge
-   * - ``in_credit``, ``eg<b>_*`` (flit)
-     - output 375 ps before the next edge
-   * - ``eg<b>_credit``
-     - input 470 ps
-   * - ``ahb_*``, ``hresetn``
-     - 1,250 ps each way on ``hclk``
+   * - Item
+     - Value
+   * - Die (the block's outline)
+     - 270.972 x 180.630 um, 48,946 um2, aspect 1.500
+   * - Core
+     - 266.652 x 176.310 um, 2.16 um inside the outline on every side
+   * - Starting utilization
+     - 48.1% of the core
+   * - Macros
+     - 10 banks (``fakeram_256x128``) in one row across the middle, 8
+       descriptor queues (``fakeregfile_32x46``) at the east ends of the
+       branch segments
 
-Budgets count from the mean clock arrival at the block's registers, with a
-``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on each port. The ports have
-a buffer each, so the tile sees one cell load on every input.
+Every signal pin sits on the outline. Positions are from the die's
+lower-left corner, in um, as the routed DEF gives them.
 
-Pins and floorplan
-------------------
+.. list-table::
+   :header-rows: 1
 
-The ingress link enters on the west edge level with the bank row. Branches
-0 to 3 leave on the north edge and 4 to 7 on the south edge, west to east,
-each in its own segment above or below the bank row. AHB-Lite, both clocks,
-both resets, ``scan_en`` and ``scan_mode`` are at the west end of the north
-edge, and the scan inputs and outputs are spread down the west edge, one
-pair per chain band.
+   * - Edge
+     - Ports
+     - Layer
+     - Position along the edge
+   * - West
+     - ``in_*`` (ingress link, ``in_credit`` included)
+     - M4
+     - y 89.7 to 132.3
+   * - West
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, one pair for each chain band
+     - M4
+     - y 2.2 to 167.7
+   * - West
+     - ``scan_mode``, ``scan_en``
+     - M4
+     - y 169.6 and 178.3
+   * - North
+     - ``ahb_*``, ``hclk``, ``hresetn``, ``rst_n``, ``clk``
+     - M5
+     - x 2.2 to 67.7 (``hclk`` 23.5, ``clk`` 40.5)
+   * - North
+     - ``eg0_*`` to ``eg3_*`` (branches 0 to 3), west to east
+     - M5
+     - x 72.4 to 110, 119 to 160, 168 to 210, 218 to 233
+   * - South
+     - ``eg4_*`` to ``eg7_*`` (branches 4 to 7), west to east
+     - M5
+     - x 92 to 110, 118 to 160, 168 to 210, 218 to 233
+   * - Top
+     - ``VDD``, ``VSS``
+     - M9
+     - straps 1.7 um wide every 5.4 um across the die
 
-Signals use M1 to M7 only. M8 and M9 carry the power mesh, and the supply
-pins are on M9. The tile's grid must connect to the block's M9 pins and
-share the IR-drop budget of 3% with the block, whose own drop adds to the
-tile's.
+Layers
+------
 
-The block's IR-drop figure assumes that the tile's bumps land on its M9
-pins as in the table below. Each pad is 16 um square and feeds every M9 pin
-of its net that lies wholly under it, which is two or three pins at their
-pitch of 5.4 um. A bump plan that is sparser over the block, or that leaves
-out the east column of VDD bumps, needs a new drop figure.
+Signals use M1 to M7 only. M8 and M9 carry the block's power mesh, and the
+supply pins are its M9 straps, so the tile's own grid lands on M9 over the
+block and no tile signal should cross it. The abstract LEF blocks every
+layer that the block uses over the whole outline.
+
+Power grid and IR drop
+----------------------
+
+The tile's grid must connect to the block's M9 pins. The block's IR-drop
+figure assumes that the tile's bumps land on those pins as in the table
+below. Each pad is 16 um square and feeds every M9 pin of its net that lies
+wholly under it, which is two or three pins at their pitch of 5.4 um. A bump
+plan that is sparser over the block, or that leaves out the east column of
+VDD bumps, needs a new drop figure.
 
 .. list-table::
    :header-rows: 1
@@ -81,6 +99,135 @@ out the east column of VDD bumps, needs a new drop figure.
      - 43.2
      - 24 (6 columns, 4 rows)
 
+The specification allows 3% of the 0.7 V supply. The block's own drop,
+from the pads to the cells at the workload's full load, is 1.48% (10.3 mV) on VDD and
+2.04% (14.3 mV) on VSS, so the bumps, the package and the tile's grid above the pads
+may add at most 1.52% and 0.96%. The figure rests on the SRAMs' abstract
+power views and is an estimate.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``hclk`` (2.5 ns) may come from unrelated sources. The
+block's own clock distribution starts at its clock pins, so the tile
+balances its tree to the block's insertion delay below. Mean is the average
+arrival at the registers that sign-off uses for the port budgets, latest is
+the latest register or SRAM clock pin, from our own figures script without
+derates. Both are on the routed netlist with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival (ps)
+     - Latest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - slow (SS)
+     - 265.6
+     - 292.9
+     - 37.9
+   * - ``clk``
+     - fast (FF)
+     - 176.6
+     - 194.7
+     - 36.1
+   * - ``hclk``
+     - slow (SS)
+     - 129.6
+     - 139.2
+     -
+   * - ``hclk``
+     - fast (FF)
+     - 75.7
+     - 81.1
+     -
+
+The specification limits the core clock's insertion delay to 350 ps and its
+skew to 80 ps.
+
+Resets
+------
+
+* Both resets must be asserted at power-up. The fabric side starts in an
+  unknown state until ``hresetn`` has been low for 4 ``hclk`` cycles, and
+  the core needs ``rst_n`` low for 16 ``clk`` cycles with ``clk`` running.
+* ``rst_n`` may be asserted without regard to ``clk``. ``hresetn`` must be
+  released in step with ``hclk``, as AHB-Lite requires, because the slave
+  takes a transfer in the first cycle after it.
+* A core reset voids the credit state of both links. The upstream port and
+  the eight downstream ports must be reset together with the core, and the
+  downstream ports must send their initial credits no sooner than four
+  cycles after they see ``rst_n`` released.
+* ``rst_n`` must reach the block within one core period of the tile's
+  reset tree, because the assertion runs on to every core register in that
+  period. Its release is resynchronized inside the block.
+
+Link budgets and margins
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget at the block
+   * - ``in_*`` (flit)
+     - input 425 ps after the clock edge
+   * - ``in_credit``, ``eg<b>_*`` (flit)
+     - output 375 ps before the next edge
+   * - ``eg<b>_credit``
+     - input 470 ps
+   * - ``ahb_*``, ``hresetn``
+     - 1,250 ps each way on ``hclk``
+   * - ``scan_in``, ``scan_out`` in the functional mode
+     - the ingress and egress budgets, against chain 1's ``hclk`` or the
+       other chains' ``clk``
+
+Budgets count from the mean clock arrival at the block's registers, with a
+``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on each port. The ports have
+a buffer each, so the tile sees one cell load on every input.
+
+Sign-off of layout run 15 gives these worst slacks, with 5% on-chip
+variation, the SRAMs' cells at 10% both ways, and the clock uncertainties of
+the constraints (28 ps setup, 8 ps hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +36.5
+     - +21.5
+   * - func
+     - TT
+     - +264.0
+     - +16.4
+   * - func
+     - FF
+     - +306.8
+     - +10.0
+   * - shift
+     - SS
+     - +6,099.1
+     - +21.5
+   * - shift
+     - TT
+     - +6,338.4
+     - +16.4
+   * - shift
+     - FF
+     - +6,466.0
+     - +10.0
+
+The block keeps at least 10 ps of hold at the fast corner, because hold read
+from the tile, with the eight copies in flat timing, is typically a few ps
+worse than at the block alone.
+
 Registers and software
 ----------------------
 
@@ -94,10 +241,67 @@ Test
 
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``.
 Shift mode holds ``scan_en`` and ``scan_mode`` at 1 with both clocks at
-10 ns. ``scan_mode`` also bypasses the core reset synchronizer, so ``rst_n``
-acts directly in test. Chain 1 holds the ``hclk`` flops and the other fifteen the
-``clk`` flops, so the tester must pulse each clock for its own chains. The
-constraints time the ends of each chain against its own clock.
+10 ns. ``scan_mode`` also bypasses the core reset synchronizer and holds
+every clock gate open, so ``rst_n`` acts directly in test and every flop
+shifts. The scan flops have an inverted output only, so a chain may invert
+the pattern, and the tester must take each chain's polarity from a flush.
+``scan_mode`` and ``scan_en`` must be 0 in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Length (flops)
+   * - 0
+     - ``clk``
+     - 561
+   * - 1
+     - ``hclk``
+     - 54
+   * - 2, 5, 8, 15
+     - ``clk``
+     - 562
+   * - 3, 4, 6, 7, 9 to 14
+     - ``clk``
+     - 561
+
+The tester must pulse each clock for its own chains. The constraints time the
+ends of each chain against its own clock. The two stages of the core reset
+synchronizer are the only flops outside the chains. ``make scan-shift``
+flushes every chain of the routed netlist.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Corner, window and source
+   * - Total power at full load
+     - 141.0 mW
+     - TT, busy window of the ``workload`` run, sign-off of run 15
+   * - of which SRAM macros
+     - 115.0 mW
+     - the same, from the SRAMs' abstract views (an estimate)
+   * - Standard cells at full load
+     - 26.422 mW
+     - TT, busy window, own idle-power script on run 15
+   * - Standard cells idle (clocks running, no traffic)
+     - 1.083 mW, 4.10% of full load
+     - TT, idle window of the same run; the limit is 15%
+
+Estimates
+---------
+
+The SRAMs (``fakeram_256x128``, ``fakeregfile_32x46``) have abstract views
+with one typical timing table each. Their paths are timed at every corner
+from that table with 10% more and less delay, so the slacks of paths into
+and out of the SRAMs, the macro power, and the IR drop that follows from it
+are estimates. The timing models of the block inherit the same estimate.
+Layout rule checks see the SRAMs only as their abstract cells.
 
 Hand-off views
 --------------
