@@ -243,6 +243,33 @@ arrived at ingress. The order between VCs on a branch, and between
 branches, is free. A packet starts on a branch only after its head has been
 written to the buffer, and no flit leaves before it has been written.
 
+Service under contention
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A branch picks the VC of its next packet round-robin, and reads its VCs'
+queued descriptors in the same way. A VC whose oldest packet for a branch is
+ready, that is, whose head arrived at ingress at least 12 cycles ago and
+whose credits on ``eg<b>_credit`` cover all its flits, starts on that branch
+after at most 12 packet starts of other VCs there. Eight of these come from
+the two round-robin orders, three from packets already chosen and still on
+their way to the link, and one from the cycle a credit takes to be counted.
+
+Branches that read the same bank in one cycle take turns. A read that lost
+comes back two cycles later and is then served first, so long as it was the
+only read of that bank to lose. When no flit has arrived at ingress for 24
+cycles and at most two branches have a packet under way or one due with its
+credits, each of them leaves at most two idle cycles:
+
+* between two flits of a packet whose flits are all written;
+* between two packets of one VC, when no other VC has a packet due on that
+  branch and the credits of the second packet were held before the first
+  one ended.
+
+Beyond that no bound is promised. With three or more branches reading one
+bank, reads that lost together can lose again to each other and to new
+reads, and a write held from the cycle before takes the bank ahead of every
+read, so a read can wait for many grants of other branches.
+
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
 

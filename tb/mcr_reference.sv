@@ -83,6 +83,16 @@ module mcr_reference (
   localparam int NEVER = 32'h3FFF_FFFF;
   localparam int STUCK = 1000;
 
+  // Service bounds (interface specification, Service under contention). A packet counts as ready
+  // READY cycles after its head arrived, once the credits seen at the port cover it. The start
+  // bound adds to the branch's own eight the three starts already in the egress pipeline and one
+  // for the cycle it takes a credit to reach the branch's counter.
+  localparam int READY = 12;
+  localparam int START_WAIT = 12;
+  localparam int PAIR_IDLE = 2;
+  localparam int QUIET_INGRESS = 24;
+  localparam int READ_AHEAD = 4;
+
   localparam int K_BAD = 0;
   localparam int K_ID = 1;
   localparam int K_STATUS = 2;
@@ -142,6 +152,18 @@ module mcr_reference (
   int started [8][4];
   int in_flight;
   int in_flight_vc [4];
+
+  // Contention: starts of other VCs while a VC is ready, and branches that may read
+  int ready_since [8][4];
+  int passed_over [8][4];
+  int passed_most;
+  int readers [HISTORY];
+  int last_in_flit;
+  int credit_total [8][4];
+  int credit_history [8][4][HISTORY];
+  int last_vc [8];
+  int pair_flits;
+  int pair_idle_most;
 
   // Figures
   int latency_max;
@@ -245,6 +267,9 @@ module mcr_reference (
     ahb_transfers = 0;
     ahb_errors = 0;
     stuck_reported = 0;
+    passed_most = 0;
+    pair_flits = 0;
+    pair_idle_most = 0;
     flush();
   end
 
@@ -268,8 +293,17 @@ module mcr_reference (
         credit_count[b][v] = 0;
         arrived_to[b][v] = 0;
         started[b][v] = 0;
+        ready_since[b][v] = -1;
+        passed_over[b][v] = 0;
+        credit_total[b][v] = 0;
+        for (int n = 0; n < HISTORY; n++)
+          credit_history[b][v][n] = 0;
       end
+      last_vc[b] = -1;
     end
+    for (int n = 0; n < HISTORY; n++)
+      readers[n] = 8;
+    last_in_flit = cycle;
     in_flight = 0;
     for (int v = 0; v < 4; v++)
       in_flight_vc[v] = 0;
@@ -566,6 +600,7 @@ module mcr_reference (
     int id;
     int f;
     int len;
+    int previous_flit;
     string where;
 
     where = $sformatf("branch %0d", b);
@@ -577,6 +612,7 @@ module mcr_reference (
     end
 
     total[T_EG_FLITS + b]++;
+    previous_flit = last_flit[b];
     last_flit[b] = cycle;
     v = eg_vc[b];
     if (current_id[b] < 0) begin
@@ -597,8 +633,10 @@ module mcr_reference (
         fail($sformatf("%s: head of packet %0d left before it arrived", where, id));
       if (credit_count[b][v] < len + 1)
         fail($sformatf("%s: packet %0d of %0d flits started on VC %0d with %0d credits", where, id, len + 1, v, credit_count[b][v]));
+      check_pair_start(b, v, id, previous_flit);
       credit_count[b][v] -= len + 1;
       started[b][v]++;
+      note_start(b, v);
       void'(expected[b][v].pop_front());
       latency_heads++;
       if (cycle - pk_head_edge[id] > latency_max)
@@ -607,6 +645,7 @@ module mcr_reference (
         latency_min = cycle - pk_head_edge[id];
       current_id[b] = id;
       current_flit[b] = 1;
+      last_vc[b] = v;
       if (len == 0)
         branch_done(b, id);
     end else begin
@@ -619,10 +658,106 @@ module mcr_reference (
                        where, f, id, v, eg_head[b], eg_tail[b], eg_len[b], eg_mask[b], eg_data[b], pk_vc[id], pk_data[id * 8 + f]));
       if (pk_flit_edge[id * 8 + f] < 0 || pk_flit_edge[id * 8 + f] >= cycle)
         fail($sformatf("%s: flit %0d of packet %0d left before it arrived", where, f, id));
+      else
+        check_pair_gap(b, id, f, previous_flit);
       current_flit[b]++;
       if (f >= len)
         branch_done(b, id);
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Service under contention
+
+  // A start on VC v passes over every other VC of the branch that is ready
+  function automatic void note_start(input int b, input int v);
+    for (int w = 0; w < 4; w++)
+      if (w != v && ready_since[b][w] >= 0) begin
+        passed_over[b][w]++;
+        if (passed_over[b][w] > passed_most)
+          passed_most = passed_over[b][w];
+        if (passed_over[b][w] == START_WAIT + 1)
+          fail($sformatf("branch %0d: VC %0d ready since cycle %0d, passed over by %0d starts of other VCs",
+                         b, w, ready_since[b][w], passed_over[b][w]));
+      end
+    ready_since[b][v] = -1;
+    passed_over[b][v] = 0;
+  endfunction
+
+  function automatic void update_ready();
+    int id;
+    int count;
+
+    count = 0;
+    for (int b = 0; b < 8; b++) begin
+      bit reading;
+
+      reading = current_id[b] >= 0;
+      for (int v = 0; v < 4; v++) begin
+        bit ready;
+
+        ready = 0;
+        if (expected[b][v].size() > 0) begin
+          id = expected[b][v][0];
+          ready = cycle - pk_head_edge[id] >= READY && credit_count[b][v] > pk_len[id];
+          if (credit_count[b][v] > pk_len[id])
+            reading = 1;
+        end
+        if (!ready) begin
+          ready_since[b][v] = -1;
+          passed_over[b][v] = 0;
+        end else if (ready_since[b][v] < 0)
+          ready_since[b][v] = cycle;
+      end
+      if (reading)
+        count++;
+    end
+    readers[cycle % HISTORY] = count;
+  endfunction
+
+  // Two branches at most that may read, and nothing written: a flit whose read lost goes when it
+  // comes back, two cycles later. Any branch with a packet under way or a packet due with its
+  // credits counts, from READ_AHEAD cycles before the previous flit, because reads run ahead of the link.
+  function automatic bit pair_window(input int flit_edge, input int previous_flit);
+    if (previous_flit <= READ_AHEAD || cycle - previous_flit > HISTORY - 2 * READ_AHEAD
+        || previous_flit - last_in_flit < QUIET_INGRESS || flit_edge > previous_flit - QUIET_INGRESS)
+      return 0;
+    for (int n = previous_flit - READ_AHEAD; n <= cycle; n++)
+      if (readers[n % HISTORY] > 2)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic void judge_pair_gap(input int b, input string what, input int previous_flit);
+    int idle;
+
+    idle = cycle - previous_flit - 1;
+    pair_flits++;
+    if (idle > pair_idle_most)
+      pair_idle_most = idle;
+    if (idle > PAIR_IDLE)
+      fail($sformatf("branch %0d: %0d idle cycles before %s with at most two branches reading and nothing written",
+                     b, idle, what));
+  endfunction
+
+  function automatic void check_pair_gap(input int b, input int id, input int f, input int previous_flit);
+    if (pair_window(pk_flit_edge[id * 8 + f], previous_flit))
+      judge_pair_gap(b, $sformatf("flit %0d of packet %0d", f, id), previous_flit);
+  endfunction
+
+  // The next packet of the same VC, when no other VC has one due on the branch and its credits
+  // were already held when the previous packet ended
+  function automatic void check_pair_start(input int b, input int v, input int id, input int previous_flit);
+    int since;
+
+    if (last_vc[b] != v || current_id[b] >= 0 || !pair_window(pk_head_edge[id], previous_flit))
+      return;
+    for (int w = 0; w < 4; w++)
+      if (w != v && expected[b][w].size() > 0)
+        return;
+    since = credit_total[b][v] - credit_history[b][v][(previous_flit - READ_AHEAD) % HISTORY];
+    if (credit_count[b][v] - since >= pk_len[id] + 1)
+      judge_pair_gap(b, $sformatf("packet %0d on VC %0d", id, v), previous_flit);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -669,18 +804,26 @@ module mcr_reference (
           check_egress(b);
       if (in_credit != 4'b0 && !quiet_credit)
         take_credit();
-      if (in_valid)
+      if (in_valid) begin
         take_flit();
+        last_in_flit = cycle;
+      end
       for (int b = 0; b < 8; b++)
         for (int v = 0; v < 4; v++)
           if (eg_credit[b][v]) begin
+            credit_total[b][v]++;
             credit_count[b][v]++;
             if (credit_count[b][v] > CREDIT_MAX) begin
               credit_count[b][v] = CREDIT_MAX;
               note_error(E_OVERFLOW);
             end
           end
-    end
+      update_ready();
+      for (int b = 0; b < 8; b++)
+        for (int v = 0; v < 4; v++)
+          credit_history[b][v][cycle % HISTORY] = credit_total[b][v];
+    end else
+      readers[cycle % HISTORY] = 8;
 
     // A packet under way whose next flit was written long ago must go on, as its credits are held
     for (int b = 0; b < 8; b++)

@@ -70,3 +70,37 @@ $(TB_UNIT_BINARY): $(TB_UNIT_FILES)
 	@mkdir -p $(TB_DIR)
 	$(VERILATOR) $(TB_VERILATOR_FLAGS) --top-module tb_flit_address --Mdir $(TB_DIR)/tb_flit_address -o Vtb_flit_address \
 	  $(TB_UNIT_FILES) > $(TB_DIR)/tb_flit_address.build.log 2>&1 || { tail -30 $(TB_DIR)/tb_flit_address.build.log; exit 1; }
+
+# Survivors of the mutant draw, each on a copy of rtl/ made by tests/mutant_copy.py (MUTANT = 4, 25, 93,
+# 93-one, 94 or none). bench-mutant runs the bench on the mutated copy and passes when some run fails.
+# bench-lockstep runs the unchanged and the mutated copy side by side under every run and passes when
+# no output of the two ever differs.
+MUTANT ?= none
+MUTANT_DIR ?= build/mutants/$(MUTANT)
+
+.PHONY: bench-mutant bench-lockstep
+
+bench-mutant:
+	rm -rf $(MUTANT_DIR) && python3 -B tests/mutant_copy.py $(MUTANT) $(MUTANT_DIR)
+	@$(MAKE) --no-print-directory bench-build TB_DIR=$(MUTANT_DIR)/bench TB_RTL_LIST=$(MUTANT_DIR)/mcr.f
+	@if $(MAKE) --no-print-directory bench TB_DIR=$(MUTANT_DIR)/bench TB_RTL_LIST=$(MUTANT_DIR)/mcr.f; then \
+	  echo "mutant $(MUTANT) survives every run"; exit 1; \
+	else \
+	  echo "mutant $(MUTANT) caught"; \
+	fi
+
+bench-lockstep:
+	rm -rf $(MUTANT_DIR) && python3 -B tests/mutant_copy.py $(MUTANT) $(MUTANT_DIR) --lockstep
+	@$(MAKE) --no-print-directory bench TB_DIR=$(MUTANT_DIR)/bench TB_RTL_LIST=$(MUTANT_DIR)/mcr.f
+
+# The bank arbiter's bound with two readers (interface specification, Service under contention),
+# proved on the RTL or on a copy of it (ARBITER_RTL), with ARBITER_MUTANT set in that copy's arbiter
+ARBITER_RTL ?= rtl
+ARBITER_MUTANT ?= 0
+ARBITER_DIR ?= build/arbiter_bound
+
+.PHONY: arbiter-bound
+
+arbiter-bound:
+	rm -rf $(ARBITER_DIR)
+	python3 -B tests/arbiter_bound.py $(ARBITER_DIR) --rtl $(ARBITER_RTL) --mutant $(ARBITER_MUTANT)

@@ -244,6 +244,8 @@ module tb_mcr;
     finished = 1;
     $display("AHB-Lite: %0d transfers, %0d ERROR responses, core-side wait states %0d to %0d",
              u_reference.ahb_transfers, u_reference.ahb_errors, u_reference.core_waits_min, u_reference.core_waits_max);
+    $display("Contention: %0d flits judged with two readers, longest gap %0d idle cycles; a ready VC passed over by %0d starts at most",
+             u_reference.pair_flits, u_reference.pair_idle_most, u_reference.passed_most);
     if (u_reference.errors == 0)
       $display("BENCH PASS");
     else
@@ -1153,6 +1155,112 @@ module tb_mcr;
       wait_drained(1000);
     end
     check_quiet_state("after the full queues");
+
+    // Two branches drain stored packets at once with nothing arriving. Heads placed turn by turn
+    // fall in neighbouring banks, so their reads keep meeting in one bank.
+    begin_case("write_vs_read: pairs of branches drain stored packets together with nothing arriving, at most two idle cycles inside a packet");
+    for (int round = 0; round < 8; round++) begin
+      int pairs [6][2] = '{'{5, 0}, '{5, 3}, '{5, 7}, '{6, 7}, '{5, 6}, '{7, 6}};
+      int pair [2];
+
+      if (round < 6)
+        pair = pairs[round];
+      else begin
+        pair[0] = $urandom_range(7);
+        pair[1] = (pair[0] + 1 + $urandom_range(6)) % 8;
+      end
+      for (int side = 0; side < 2; side++)
+        for (int v = 0; v < 4; v++)
+          empty_credits(pair[side], v);
+      for (int n = 0; n < 12; n++)
+        for (int v = 0; v < 4; v++)
+          for (int side = 0; side < 2; side++)
+            u_upstream.push(v, $urandom_range(7), 8'b1 << pair[side]);
+      while (u_upstream.pending() > 0)
+        @(posedge clk);
+      clocks(60);
+      for (int side = 0; side < 2; side++)
+        for (int v = 0; v < 4; v++) begin
+          u_downstream.hold[pair[side]][v] = 0;
+          u_downstream.add_credits(pair[side], v, 16);
+        end
+      while ((u_reference.pending_on(pair[0]) > 0 || u_reference.pending_on(pair[1]) > 0) && cycle < watchdog_cycles)
+        @(posedge clk);
+      wait_drained(1000);
+    end
+    note($sformatf("%0d flits judged with two readers, longest gap inside a packet %0d idle cycles",
+                   u_reference.pair_flits, u_reference.pair_idle_most));
+    if (u_reference.pair_idle_most < 1)
+      fail("the pairs never met in a bank");
+
+    // One-flit heads of two branches all in one bank, so that both read it in consecutive cycles.
+    // Cells are taken row first, so one head in ten goes to the pair, turn by turn, and nine are
+    // held on branches 0 to 4. Three heads first empty the free map's list, whose cells can lie
+    // anywhere, and the pair's column then moves by one each round.
+    begin_case("write_vs_read: pairs of branches 5 to 7 read one bank in consecutive cycles, at most two idle cycles inside a packet");
+    for (int round = 0; round < 10; round++) begin
+      int pairs [3][2] = '{'{6, 7}, '{5, 7}, '{5, 6}};
+      int pair [2];
+      int fillers [$];
+      int column;
+
+      pair = pairs[round % 3];
+      column = round;
+      fillers = '{};
+      for (int b = 0; b < 8; b++)
+        if (b != pair[0] && b != pair[1])
+          fillers.push_back(b);
+      for (int b = 0; b < 8; b++)
+        empty_credits(b, 0);
+      wait_drained(1000);
+      for (int n = 0; n < 83; n++)
+        u_upstream.push(0, 0, (n >= 3 && (n - 3) % 10 == column) ? 8'b1 << pair[((n - 3) / 10) % 2]
+                                                              : 8'b1 << fillers[n % fillers.size()]);
+      while (u_upstream.pending() > 0 && cycle < watchdog_cycles)
+        @(posedge clk);
+      clocks(60);
+      for (int side = 0; side < 2; side++) begin
+        u_downstream.hold[pair[side]][0] = 0;
+        u_downstream.add_credits(pair[side], 0, 8);
+      end
+      while ((u_reference.pending_on(pair[0]) > 0 || u_reference.pending_on(pair[1]) > 0) && cycle < watchdog_cycles)
+        @(posedge clk);
+      foreach (fillers[n]) begin
+        u_downstream.hold[fillers[n]][0] = 0;
+        u_downstream.add_credits(fillers[n], 0, 16);
+      end
+      wait_drained(2000);
+    end
+    note($sformatf("%0d flits judged with two readers in all, longest gap inside a packet %0d idle cycles",
+                   u_reference.pair_flits, u_reference.pair_idle_most));
+
+    // VC 0 keeps branch 5 busy with stored and arriving one-flit packets while VCs 1 to 3 hold
+    // stored packets, so that VC 0 asks for the descriptor store in every cycle it may
+    begin_case("write_vs_read: VC 0 streams through branch 5 while VCs 1 to 3 hold ready packets, each passed over by at most 12 starts");
+    write(A_CAP0, 15);
+    for (int round = 0; round < 3; round++) begin
+      for (int v = 0; v < 4; v++)
+        empty_credits(5, v);
+      for (int n = 0; n < 14; n++)
+        for (int v = 0; v < 4; v++)
+          u_upstream.push(v, (v == 0 || round == 0) ? 0 : $urandom_range(round), 8'h20);
+      while (u_upstream.pending() > 0)
+        @(posedge clk);
+      clocks(40);
+      for (int n = 0; n < 150; n++)
+        u_upstream.push(0, 0, 8'h20);
+      u_downstream.hold[5][0] = 0;
+      u_downstream.add_credits(5, 0, 40);
+      clocks(12 + 4 * round);
+      for (int v = 1; v < 4; v++) begin
+        u_downstream.hold[5][v] = 0;
+        u_downstream.add_credits(5, v, 16);
+      end
+      wait_drained(3000);
+    end
+    write(A_CAP0, 4);
+    note($sformatf("most starts of other VCs while a VC was ready: %0d", u_reference.passed_most));
+    check_quiet_state("after the VC 0 stream");
   endtask
 
   // Link errors and what they leave behind

@@ -1,0 +1,172 @@
+"""Copy of rtl/ with one of the surviving mutants of the sign-off draw applied, for the testbench.
+
+With --lockstep the copy is built twice, unchanged and mutated, under module names of their own, and
+a wrapper named mcr runs both on the same inputs. The bench sees the unchanged outputs, and the
+wrapper prints a BENCH FAIL line at the first falling clock edge where any output of the two differs.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+RTL = pathlib.Path(__file__).resolve().parent.parent / "rtl"
+
+
+def edit(files, name, old, new):
+    text = files[name]
+    if text.count(old) != 1:
+        sys.exit(f"mutant_copy: expected one '{old.strip()}' in {name}, found {text.count(old)}")
+    files[name] = text.replace(old, new)
+
+
+def round_robin_parameter(files):
+    edit(files, "mcr_round_robin.v", "  parameter WIDTH = 4\n", "  parameter WIDTH = 4,\n  parameter MUTANT = 0\n")
+
+
+# Each mutant touches one instance, so its module takes a parameter that only that instance sets
+def mutant_4(files):
+    round_robin_parameter(files)
+    edit(files, "mcr_round_robin.v",
+         "assign favour_any_first = favour & (~favour + ",
+         "assign favour_any_first = favour & ((~favour ^ ((MUTANT == 4) ? (1 << 5) : 0)) + ")
+    edit(files, "mcr_bank_arbiter.v", "module mcr_bank_arbiter (", "module mcr_bank_arbiter #(\n  parameter MUTANT = 0\n) (")
+    edit(files, "mcr_bank_arbiter.v", "    .WIDTH (8)\n  ) u_read_order", "    .WIDTH (8),\n    .MUTANT (MUTANT)\n  ) u_read_order")
+    edit(files, "mcr.v", "      mcr_bank_arbiter u_arbiter (", "      mcr_bank_arbiter #(\n        .MUTANT ((bank == 0) ? 4 : 0)\n      ) u_arbiter (")
+
+
+def mutant_25(files):
+    round_robin_parameter(files)
+    edit(files, "mcr_round_robin.v",
+         "assign masked = request & above;",
+         "assign masked = request & (above ^ ((MUTANT == 25) ? 1 : 0));")
+    branch_parameter(files, 25)
+    edit(files, "mcr_branch.v",
+         "    .WIDTH (4)\n  ) u_read_order",
+         "    .WIDTH (4),\n    .MUTANT (MUTANT)\n  ) u_read_order")
+
+
+def branch_parameter(files, number):
+    edit(files, "mcr_branch.v", "  parameter BANKS = 12\n", "  parameter BANKS = 12,\n  parameter MUTANT = 0\n")
+    edit(files, "mcr.v", "      mcr_branch #(\n", f"      mcr_branch #(\n        .MUTANT ((branch == 5) ? {number} : 0),\n")
+
+
+def track_reset(value):
+    def apply(files):
+        branch_parameter(files, 93)
+        edit(files, "mcr_branch.v", "        track_cell[vc] <= 9'd0;", f"        track_cell[vc] <= (MUTANT == 93) ? {value} : 9'd0;")
+    return apply
+
+
+def mutant_94(files):
+    edit(files, "mcr_reclaimer.v",
+         "        if (row_change[k]) begin\n"
+         "          plane_0 <= next_0[k*BANKS +: BANKS];\n"
+         "          plane_1 <= next_1[k*BANKS +: BANKS];\n",
+         "        if (row_change[k] || k == 12)\n"
+         "          plane_1 <= next_1[k*BANKS +: BANKS];\n"
+         "        if (row_change[k]) begin\n"
+         "          plane_0 <= next_0[k*BANKS +: BANKS];\n")
+
+
+MUTANTS = {
+    "none": lambda files: None,
+    "4": mutant_4,
+    "25": mutant_25,
+    "93": track_reset("9'h1ff"),
+    "93-one": track_reset("9'd1"),
+    "94": mutant_94,
+}
+
+
+def read_rtl():
+    names = [line.split("#")[0].split("//")[0].strip() for line in (RTL / "mcr.f").read_text().splitlines()]
+    return {pathlib.Path(name).name: (RTL.parent / name).read_text() for name in names if name}
+
+
+def rename(files, prefix):
+    modules = set()
+    for text in files.values():
+        modules.update(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    pattern = re.compile(r"\b(" + "|".join(sorted(modules, key=len, reverse=True)) + r")\b")
+    return {prefix + name: pattern.sub(lambda match: prefix + match.group(1), text) for name, text in files.items()}
+
+
+def write(folder, files):
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = []
+    for name, text in files.items():
+        (folder / name).write_text(text)
+        paths.append(str((folder / name).resolve()))
+    return paths
+
+
+def ports(top):
+    found = re.findall(r"^\s*(input|output)\s+(\[[^\]]+\])?\s*(\w+),?\s*$", top, re.M)
+    if len(found) < 10:
+        sys.exit("mutant_copy: could not read the ports of mcr")
+    return found
+
+
+def lockstep_wrapper(top):
+    found = ports(top)
+    lines = ["// Both copies of mcr on the same inputs; the bench sees the unchanged one", "module mcr #(",
+             "  parameter BANKS = 10", ") ("]
+    lines += [f"  {direction} {width or ''} {name}{',' if n + 1 < len(found) else ''}"
+              for n, (direction, width, name) in enumerate(found)]
+    lines += [");", ""]
+    outputs = [(width, name) for direction, width, name in found if direction == "output"]
+    for width, name in outputs:
+        lines.append(f"  wire {width or ''} mutant_{name};")
+    lines.append("")
+    for prefix, rename_out in (("original_", False), ("mutant_", True)):
+        lines.append(f"  {'mcrm_mcr' if rename_out else 'mcro_mcr'} #(.BANKS (BANKS)) u_{prefix.rstrip('_')} (")
+        connections = []
+        for direction, width, name in found:
+            signal = f"mutant_{name}" if (rename_out and direction == "output") else name
+            connections.append(f"    .{name} ({signal})")
+        lines.append(",\n".join(connections))
+        lines.append("  );")
+        lines.append("")
+    compare = " || ".join(f"({name} !== mutant_{name})" for _, name in outputs)
+    listing = ", ".join(f"{name} %h/%h" for _, name in outputs if not name.endswith("_data"))
+    values = ", ".join(f"{name}, mutant_{name}" for _, name in outputs if not name.endswith("_data"))
+    lines += [
+        "  int differences = 0;",
+        "",
+        "  // Registered outputs are stable at the falling edges of both clocks",
+        "  always @(negedge clk or negedge hclk)",
+        f"    if ({compare}) begin",
+        "      differences++;",
+        "      if (differences <= 3)",
+        f'        $display("BENCH FAIL at %0.3f ns: mutant outputs differ: {listing}", $realtime, {values});',
+        "    end",
+        "",
+        "endmodule",
+        "",
+    ]
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("folder", type=pathlib.Path)
+    parser.add_argument("--lockstep", action="store_true")
+    arguments = parser.parse_args()
+
+    original = read_rtl()
+    mutated = dict(original)
+    MUTANTS[arguments.mutant](mutated)
+
+    if arguments.lockstep:
+        paths = write(arguments.folder / "original", rename(original, "mcro_"))
+        paths += write(arguments.folder / "mutant", rename(mutated, "mcrm_"))
+        paths += write(arguments.folder, {"mcr_lockstep.v": lockstep_wrapper(original["mcr.v"])})
+    else:
+        paths = write(arguments.folder / "rtl", mutated)
+    (arguments.folder / "mcr.f").write_text("\n".join(paths) + "\n")
+
+
+if __name__ == "__main__":
+    main()
