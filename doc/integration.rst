@@ -5,7 +5,7 @@ Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
 behaviour itself is in the interface specification. Figures are from layout
-run 15 unless a row says otherwise.
+run 16 unless a row says otherwise.
 
 Outline and pins
 ----------------
@@ -188,7 +188,7 @@ Budgets count from the mean clock arrival at the block's registers, with a
 ``BUFx2_ASAP7_75t_R`` driver and 10 fF of load on each port. The ports have
 a buffer each, so the tile sees one cell load on every input.
 
-Sign-off of layout run 15 gives these worst slacks, with 5% on-chip
+Sign-off of layout run 16 gives these worst slacks, with 5% on-chip
 variation, the SRAMs' cells at 10% both ways, and the clock uncertainties of
 the constraints (28 ps setup, 8 ps hold):
 
@@ -282,13 +282,13 @@ Power
      - Corner, window and source
    * - Total power at full load
      - 141.0 mW
-     - TT, busy window of the ``workload`` run, sign-off of run 15
+     - TT, busy window of the ``workload`` run, sign-off of run 16
    * - of which SRAM macros
      - 115.0 mW
      - the same, from the SRAMs' abstract views (an estimate)
    * - Standard cells at full load
      - 26.422 mW
-     - TT, busy window, own idle-power script on run 15
+     - TT, busy window, own idle-power script on run 16
    * - Standard cells idle (clocks running, no traffic)
      - 1.083 mW, 4.10% of full load
      - TT, idle window of the same run; the limit is 15%
@@ -308,7 +308,7 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the routed layout into
 ``build/flow/views`` and then checks them against the block. The figures
-below come from the layout of run 15.
+below come from run 16.
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +377,7 @@ those paths.
    * - Views
      - Compared with
      - Tolerance
-     - Run 15
+     - Run 16
    * - ``mcr.lef``
      - size, pins, pin layers and pin shapes of the final DEF
      - none

@@ -331,7 +331,7 @@ views-check-fails: views-check
 	  --views $(VIEWS_DIR) --report $(VIEWS_ALTERED)/text_figure.json
 
 # IR-drop feed points
-# The tile's bumps (doc/integration.rst, Power) sit on a 43.2 um lattice for each supply, VSS half a pitch off
+# The tile's bumps (doc/integration.rst, Power grid and IR drop) sit on a 43.2 um lattice for each supply, VSS half a pitch off
 # VDD both ways, with a 16 um pad. Each feeds the block's M9 pins of its net that lie under the pad, at points
 # 2 um apart along them. feeds writes the list into the sign-off configuration, and feeds-check holds the
 # committed list to the layout's pins; the pins exist from the power grid on, so CI checks the placed DEF.

@@ -11,7 +11,7 @@ def = "$flow/final.def"
 gds = "$flow/mcr.gds"
 
 # Static IR drop at the full sustained load of the workload run. The feed points are the block's M9 pins under
-# the tile's bumps (doc/integration.rst, Power), generated into signoff/mcr.feeds.toml by make feeds.
+# the tile's bumps (doc/integration.rst, Power grid and IR drop), generated into signoff/mcr.feeds.toml by make feeds.
 [power]
 workload = "test=workload"
 from_ns = "busy_start_ns"
