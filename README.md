@@ -59,28 +59,49 @@ The test command, which CI runs on a clean checkout, is
 
     bash .ci/run
 
-It runs `make ci`: the sign-off command's lock, design, bench, coverage and
-mutant checks, the bank-map bench, the layout flow through detailed placement with its floorplan
-and stage checks, the equivalence proof of the placed netlist against the
-RTL, and the early sign-off of constraints and taps on the placed design.
-`make` alone synthesizes, proves equivalence and runs the early sign-off.
-`make signoff` builds from a clean checkout to GDS (about three minutes of
+It checks that the tools are installed and runs `make ci`: the sign-off
+command's lock, design, bench, coverage and mutant checks, the bank-map
+bench, the layout flow through detailed placement with its floorplan and
+stage checks, the equivalence proof of the placed netlist against the RTL,
+and the early sign-off of constraints and taps on the placed design. It
+took about 12 minutes. `make` alone synthesizes, proves equivalence and runs
+the early sign-off.
+
+The whole sign-off runs outside CI:
+
+    make signoff                          # the sign-off command and every own check
+    make signoff SIGNOFF_FLAGS=--release  # the same under the release bars
+    make views                            # the hand-off views and their check, again
+
+`make signoff` builds from a clean checkout to GDS (about eight minutes of
 layout on eight cores), checks the IR feed points, runs the whole sign-off
-command, writes and checks the hand-off views (`make views`: GDS, LEF,
-Liberty and SPEF per corner, netlist, and each mode's constraints resolved
-per corner; `doc/integration.rst`, Hand-off views) and runs the own checks (clock insertion and
-skew, hold-buffer and SLVT shares, floorplan and scan targets, scan shift,
-four-state reset, idle power), outside CI; it took 37 minutes for run 16.
-The committed abstract and timing models in `views/` must equal the ones it
-builds; `make views-commit` refreshes them after a change that moves them.
-`make scan-shift` and `make reset-x` flush every scan chain and check the
-control outputs after a four-state reset on the placed netlist.
-`make model` runs the protocol models (Debian package `rumur`), outside CI.
+command, writes and checks the hand-off views (GDS, LEF, Liberty and SPEF per
+corner, netlist, and each mode's constraints resolved per corner;
+`doc/integration.rst`, Hand-off views) and runs the own checks (clock
+insertion and skew at both corners, hold-buffer and SLVT shares, floorplan
+and scan targets, scan shift, four-state reset, idle power). It took 37
+minutes for run 16. The sign-off command compares the locked limits when the
+project's folder has them beside it, and `runs/signoff.csv` holds the
+figures that each run is compared with (`SIGNOFF_FLAGS=--record` renews
+them). The view check reads the sign-off report, so `make views` alone needs
+a `make signoff` before it. The committed abstract and timing models in
+`views/` must equal the ones the build writes; `make views-commit` refreshes
+them after a change that moves them.
+
+Other targets: `make scan-shift` and `make reset-x` flush every scan chain
+and check the control outputs after a four-state reset on the placed
+netlist. `make bench-mutant MUTANT=N`, `make bench-lockstep MUTANT=N` and
+`make arbiter-bound` repeat the mutant cases and the arbiter proof of
+`tb/README.rst`. `make model` runs the protocol models (Debian package
+`rumur`).
 
 The project needs the installed sign-off command `signoff`: only its
 `SIGNOFF PASS` signs the block off. It also needs the tools of the machine
-image listed in `tools/README.rst`, which also says which tool runs each step.
-Build products go to `build/`, which may be a link to a cache folder.
+image listed in `tools/README.rst`, which also says which tool runs each
+step, Verilator and OpenROAD, the ASAP7 platform under `FLOW_HOME`
+(default `/opt/orfs/flow`) and a Python with the klayout module in
+`PYTHON_EXE` (default `/opt/eda/bin/python3`). Build products go to `build/`,
+which may be a link to a cache folder.
 
 ## Layout of the repository
 
