@@ -5,7 +5,8 @@ Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
 behaviour itself is in the interface specification. Figures are from layout
-run 16 unless a row says otherwise.
+run 16 unless a row says otherwise, and the release run of release 1.0
+(commit 21c1849) repeated every one of them on the same layout.
 
 Outline and pins
 ----------------

@@ -15,3 +15,4 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 14,"51,636 cells, 8,473 flops","sign-off, ir, slack, electrical, grid, drc and clocks only",36.5,0.0,10.0,0,0,23925,M8 and M9 at 1.7 um every 5.4 um; M6 and M7 straps over the queues; bump pads fed over their pins; scan ends timed by chain clock
 15,"51,636 cells, 8,475 registers",sign-off from a clean checkout (SIGNOFF PASS),36.5,0.0,10.0,0,0,23925,"testbench catches 26 of 30 mutants; layout of run 14"
 16,"51,636 cells, 8,475 registers",sign-off from a clean checkout beside the locked limits (SIGNOFF PASS),36.5,0.0,10.0,0,0,23925,"lock, goals and record judged; service-bound checks catch 28 of 30 mutants; views resolved and checked; layout of run 15"
+17,"51,636 cells, 8,475 registers",release sign-off from a clean checkout (SIGNOFF PASS under --release),36.5,0.0,10.0,0,0,23925,"release 1.0 at commit 21c1849; layout of run 15"

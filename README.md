@@ -9,16 +9,18 @@ sit behind an AHB-Lite port on a second, asynchronous clock. The block is
 one flat level, `mcr`, in ASAP7 at 1.0625 GHz. Synthesis gives 51,636
 standard cells and 18 macros (10 banks, 8 descriptor queues), and the routed
 netlist holds 63,002 standard cells, clock tree and repair buffers included
-and taps, fill and decaps left out (both from run 16).
+and taps, fill and decaps left out (both from the release run).
 
-**Sign-off.** The whole sign-off run 16, made by `make signoff` from a clean
-checkout at commit 321e86e placed beside the locked limits, ended
-`SIGNOFF PASS` with the lock, the goals and the record judged, and every own
-check passed (`runs/run16.rst`). `signoff/pending` is empty. The RTL is
-frozen as of commit 76ccd62 (`runs/rtl_freeze.rst`): from here on an RTL
-change needs a reason from a report, a review finding or a failing test,
-given in its commit. The SRAM views are abstract and typical-only, so the
-figures that rest on them (SRAM paths, power, IR drop) are estimates.
+**Release 1.0** is commit 21c1849. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` and then `make views` in a fresh clone beside the
+locked limits with an empty build folder, ended `SIGNOFF PASS` under the
+release bars with the lock, the goals and the record judged. Every own check
+and the view check passed (`runs/release-1.0.rst`), and `signoff/pending` is
+empty, so the block is signed off. The figures below are that run's. The
+RTL is frozen as of commit 76ccd62 (`runs/rtl_freeze.rst`): an RTL change
+needs a reason from a report, a review finding or a failing test, given in
+its commit. The SRAM views are abstract and typical-only, so the figures
+that rest on them (SRAM paths, power, IR drop) are estimates.
 
 **Open.** With three or more branches reading one bank, the bank arbiter
 gives no bound on how long a read that lost may wait (interface
@@ -26,28 +28,28 @@ specification, Service under contention; `tb/README.rst`, Known weaknesses).
 The bench has never seen a branch stall for 1,000 cycles, but the RTL
 promises no bound there.
 
-![Routed layout of run 16](runs/run16_final.png)
+![Routed layout of release 1.0 (the layout of runs 15 and 16)](runs/run16_final.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed, extracted | 941 ps | setup slack +36.5 ps | sign-off run 16 |
-| Hold, both modes, slow and fast corners | met | worst +10.0 ps (fast corner) | sign-off run 16 |
-| Core-clock insertion delay | at most 350 ps | 292.9 ps to the latest pin (194.7 ps at the fast corner) | own script on run 16 |
-| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 37.9 ps | own script on run 16 |
-| Hold buffers | under 10% of cell area | 3.77% | own script on run 16 |
-| SLVT share | at most 28% of cells | 3.77% | own script on run 16 |
-| Standard-cell idle power | at most 15% of full load | 4.10% (1.083 of 26.422 mW, TT) | own script on run 16 |
-| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | sign-off run 16 |
-| DRC, LVS | clean | clean (the kit has no antenna rules) | sign-off run 16 |
-| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, sign-off run 16 |
-| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, sign-off run 16 |
-| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, sign-off run 16 |
-| Outline | 3:2, 48% starting utilization, die at most 49,100 um2 | die 270.972 x 180.630 um (1.500, 48,946 um2), core 266.652 x 176.310 um, 48.1% | sign-off run 16 |
-| Cells | about 50,000 | 51,636 standard cells and 18 macros after synthesis | sign-off run 16 (bank count in `runs/bank_count.rst`) |
-| Coverage | 90% of lines and branches | 100% and 97.6% | sign-off run 16 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | sign-off run 16 |
+| Core clock, slow corner, routed, extracted | 941 ps | setup slack +36.5 ps | release run |
+| Hold, both modes, slow and fast corners | met | worst +10.0 ps (fast corner) | release run |
+| Core-clock insertion delay | at most 350 ps | 292.9 ps to the latest pin (194.7 ps at the fast corner) | own script, release run |
+| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 37.9 ps | own script, release run |
+| Hold buffers | under 10% of cell area | 3.77% | own script, release run |
+| SLVT share | at most 28% of cells | 3.77% | own script, release run |
+| Standard-cell idle power | at most 15% of full load | 4.10% (1.083 of 26.422 mW, TT) | own script, release run |
+| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | release run |
+| DRC, LVS | clean | clean (the kit has no antenna rules) | release run |
+| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, release run |
+| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, release run |
+| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, release run |
+| Outline | 3:2, 48% starting utilization, die at most 49,100 um2 | die 270.972 x 180.630 um (1.500, 48,946 um2), core 266.652 x 176.310 um, 48.1% | release run |
+| Cells | about 50,000 | 51,636 standard cells and 18 macros after synthesis | release run (bank count in `runs/bank_count.rst`) |
+| Coverage | 90% of lines and branches | 100% and 97.6% | release run |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | release run |
 
 The IR-drop figure assumes the tile's bump plan of `doc/integration.rst`
 (Power grid and IR drop): a 16 um pad on a 43.2 um lattice per net, feeding the M9 pins
@@ -79,8 +81,8 @@ command, writes and checks the hand-off views (GDS, LEF, Liberty and SPEF per
 corner, netlist, and each mode's constraints resolved per corner;
 `doc/integration.rst`, Hand-off views) and runs the own checks (clock
 insertion and skew at both corners, hold-buffer and SLVT shares, floorplan
-and scan targets, scan shift, four-state reset, idle power). It took 37
-minutes for run 16. The sign-off command compares the locked limits when the
+and scan targets, scan shift, four-state reset, idle power). It took 36
+minutes for the release run. The sign-off command compares the locked limits when the
 project's folder has them beside it, and `runs/signoff.csv` holds the
 figures that each run is compared with (`SIGNOFF_FLAGS=--record` renews
 them). The view check reads the sign-off report, so `make views` alone needs
