@@ -17,6 +17,7 @@ include tb/tb.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/power.mk
+include eco/eco.mk
 
 .PHONY: all early design-files
 

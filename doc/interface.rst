@@ -254,21 +254,33 @@ after at most 12 packet starts of other VCs there. Eight of these come from
 the two round-robin orders, three from packets already chosen and still on
 their way to the link, and one from the cycle a credit takes to be counted.
 
-Branches that read the same bank in one cycle take turns. A read that lost
-comes back two cycles later and is then served first, so long as it was the
-only read of that bank to lose. When no flit has arrived at ingress for 24
-cycles and at most two branches have a packet under way or one due with its
-credits, each of them leaves at most two idle cycles:
+Branches that read the same bank in one cycle take turns. A branch sends a
+read that lost again two cycles later, and again every second cycle until it
+is granted. Reads that lost in the same cycle form a group, which goes ahead
+of every other read of that bank each time its members come back, until each
+of them has been granted. A read that loses while members of an earlier
+group are still waiting joins no group and comes back as an ordinary read.
+
+A read that lost is therefore granted at the latest when it comes back for
+the 14th time in a cycle in which the bank takes no held write, and by then
+the bank has granted reads of other branches at most 13 times in those
+cycles. Each write to the bank takes it for one cycle, so the bank takes a
+read at most 28 + 2w cycles after its first try, where w counts the writes
+to that bank in between. This holds for any number of readers, with held and
+new writes, and with the reads that branches send behind their lost ones.
+Release 1.0 gives no such bound: with three or more branches reading one
+bank, its reads that lost together could lose again to each other and to new
+reads for as long as the others kept reading.
+
+On the links this gives the following. When no flit has arrived at ingress
+for 24 cycles, a branch leaves at most 28 idle cycles, whatever the other
+branches read, and at most two idle cycles when at most two branches have a
+packet under way or one due with its credits:
 
 * between two flits of a packet whose flits are all written;
 * between two packets of one VC, when no other VC has a packet due on that
   branch and the credits of the second packet were held before the first
   one ended.
-
-Beyond that no bound is promised. With three or more branches reading one
-bank, reads that lost together can lose again to each other and to new
-reads, and a write held from the cycle before takes the bank ahead of every
-read, so a read can wait for many grants of other branches.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
