@@ -39,6 +39,9 @@ SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/mcr.v
 SYNTH_SDC = constraints/func.sdc
 SYNTH_COMMAND = $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(RTL_LIST) $(SYNTH_SDC) $(THREADS)
+# $(call synth_command,FOLDER,FILE_LIST): the same synthesis of another copy of the RTL, such as the ECO's
+synth_command = $(GATESYN) --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(SYNTH_SDC) $(THREADS)
+SYNTH_VERSION = $(shell $(GATESYN) --version)
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
