@@ -25,3 +25,155 @@ $(ECO_SOURCES): $(ECO_SRC).inputs
 	done
 	sed -e 's@^rtl/@$(ECO_SRC)/rtl/@' $(RTL_LIST) > $(ECO_RTL_LIST)
 	@touch $@
+
+# Synthesis of the patched copy, with the script and constraints of release 1.0
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/mcr.v
+ECO_SYNTH_COMMAND = $(call synth_command,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.sha256: content_check $(ECO_SOURCES)
+	$(call content_stamp,$(ECO_RTL_LIST) $(shell sed -e 's@//.*@@' $(RTL_LIST) | sed -e 's@^rtl/@$(ECO_SRC)/rtl/@') tools/synth.tcl $(SYNTH_SDC),$(ECO_SYNTH_COMMAND) $(SYNTH_VERSION))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	rm -rf $(ECO_SYNTH_DIR)/stages $(ECO_SYNTH_DIR)/hints
+	$(ECO_SYNTH_COMMAND) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(ECO_SYNTH_DIR)/reports/vt.txt
+
+# Start of the ECO
+# The routed database that make rebuilds from release 1.0's committed files. Its DEF must be byte for byte that of
+# release 1.0, or the ECO would patch another layout.
+ECO_START = $(FLOW_DIR)/final.odb
+
+.PHONY: eco-start-check
+eco-start-check: $(FINAL_DEF)
+	@expected=$$(cat eco/release-1.0.sha256); found=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
+	if [ "$$found" != "$$expected" ]; then \
+	  echo "FAIL eco start: $(FINAL_DEF) has sha256 $$found, release 1.0's is $$expected"; exit 1; fi; \
+	echo "eco start: $(FINAL_DEF) is release 1.0's routed DEF (sha256 $$found)"
+
+# Patch data
+# The fan-in cones of the endpoints that the RTL change names, from the two synthesized netlists
+ECO_PATCH = $(ECO_DIR)/patch/patch.tcl
+ECO_PATCH_COMMAND = python3 -B scripts/eco_patch.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+  --scope eco/scope.txt --tcl $(ECO_PATCH) --report $(ECO_DIR)/patch/report.txt
+
+$(ECO_DIR)/patch/inputs.sha256: content_check $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) scripts/eco_patch.py eco/scope.txt,$(ECO_PATCH_COMMAND))
+
+$(ECO_PATCH): $(ECO_DIR)/patch/inputs.sha256
+	$(ECO_PATCH_COMMAND)
+
+# The ECO stages
+# Layout runs on the released database, each from the checkpoint before it: the patch, placement of the new cells,
+# scan and clock joins and functional repair (eco_function); hold in the shift mode (eco_shift); routing
+# (eco_route); fill, checks and the final database, DEF, netlist and parasitics in build/eco/flow (eco_final).
+ECO_FLOW_DIR = $(ECO_DIR)/flow
+ECO_ENVIRONMENT = FLOW_BUILD=$(abspath $(ECO_FLOW_DIR)) FLOW_SDC=$(abspath $(SYNTH_SDC)) FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
+  ECO_START=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_PATCH))
+ECO_SETTINGS = $(FLOW_SETTINGS) flow/eco_common.tcl
+ECO_FINAL_DEF = $(ECO_FLOW_DIR)/final.def
+ECO_FINAL_NETLIST = $(ECO_FLOW_DIR)/final.v
+ECO_FINAL_SPEF = $(ECO_FLOW_DIR)/final.spef
+ECO_GDS = $(ECO_FLOW_DIR)/mcr.gds
+
+.PHONY: eco eco-flow eco-gds eco_function eco_shift eco_route eco_final
+eco: eco-gds
+eco-flow: $(ECO_FLOW_DIR)/final.odb
+eco_function: $(ECO_FLOW_DIR)/eco_function.odb
+eco_shift: $(ECO_FLOW_DIR)/eco_shift.odb
+eco_route: $(ECO_FLOW_DIR)/eco_route.odb
+eco_final: $(ECO_FLOW_DIR)/final.odb
+
+# $(call eco_stage,STAGE,OUTPUT,INPUTS)
+define eco_stage
+$(ECO_FLOW_DIR)/$(1).inputs: private THREADS = $(FLOW_THREADS)
+$(ECO_FLOW_DIR)/$(1).inputs: content_check $(3) flow/$(1).tcl $(ECO_SETTINGS)
+	$$(call content_stamp,flow/$(1).tcl $(ECO_SETTINGS) $(3),$$(LAYOUT_RUN) $$(LAYOUT_VERSION))
+
+$(ECO_FLOW_DIR)/$(2).odb: private THREADS = $(FLOW_THREADS)
+$(ECO_FLOW_DIR)/$(2).odb: $(ECO_FLOW_DIR)/$(1).inputs
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	$(ECO_ENVIRONMENT) taskset -c $(FLOW_CPUS) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1; status=$$$$?; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	grep -h -E '^(FLOW-FAIL|eco|scan|timing|placement|routing|antenna|electrical)' $(ECO_FLOW_DIR)/logs/$(1).log; \
+	echo "$(1) $$$$seconds s" > $(ECO_FLOW_DIR)/reports/$(1).time; \
+	if [ $$$$status -ne 0 ] || [ ! -s $$@ ]; then \
+	  tail -30 $(ECO_FLOW_DIR)/logs/$(1).log; echo "$(1): failed after $$$$seconds s"; rm -f $$@; exit 1; fi; \
+	echo "$(1): $$$$seconds s"
+endef
+
+$(ECO_FLOW_DIR)/start.checked: $(FINAL_DEF) eco/release-1.0.sha256
+	@$(MAKE) --no-print-directory eco-start-check
+	@mkdir -p $(@D) && touch $@
+
+$(eval $(call eco_stage,eco_function,eco_function,$(ECO_PATCH) $(ECO_START) $(ECO_FLOW_DIR)/start.checked $(FINAL_DEF) $(SYNTH_SDC)))
+$(eval $(call eco_stage,eco_shift,eco_shift,$(ECO_FLOW_DIR)/eco_function.odb $(SHIFT_SDC)))
+$(eval $(call eco_stage,eco_route,eco_route,$(ECO_FLOW_DIR)/eco_shift.odb $(SYNTH_SDC)))
+$(eval $(call eco_stage,eco_final,final,$(ECO_FLOW_DIR)/eco_route.odb $(SYNTH_SDC)))
+
+$(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF): $(ECO_FLOW_DIR)/final.odb
+	@test -s $@
+
+ECO_GDS_COMMAND = $(PYTHON_EXE) flow/gds.py --def $(ECO_FINAL_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+  --gds-dir $(FLOW_HOME)/platforms/asap7/gds --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --out $(ECO_GDS)
+eco-gds: $(ECO_GDS)
+$(ECO_FLOW_DIR)/gds.inputs: content_check $(ECO_FINAL_DEF) flow/gds.py
+	$(call content_stamp,$(ECO_FINAL_DEF) flow/gds.py,$(ECO_GDS_COMMAND))
+$(ECO_GDS): $(ECO_FLOW_DIR)/gds.inputs
+	@rm -f $@
+	$(ECO_GDS_COMMAND) > $(ECO_FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/gds.log; exit 1; }
+	@tail -3 $(ECO_FLOW_DIR)/logs/gds.log
+
+# What the ECO changed
+# The released and the ECO's routed DEF, compared cell by cell and net by net (scripts/eco_check.py).
+# eco-check-fails shows the check failing on a copy of the ECO's DEF in which one released cell has moved.
+ECO_CHECK = python3 -B scripts/eco_check.py --start $(FINAL_DEF) --netlist $(FINAL_NETLIST) --scope eco/scope.txt
+ECO_CHANGES = $(ECO_FLOW_DIR)/reports/eco_check.txt
+
+.PHONY: eco-check eco-check-fails
+eco-check: $(ECO_FINAL_DEF) $(FINAL_DEF) $(FINAL_NETLIST)
+	$(ECO_CHECK) --final $(ECO_FINAL_DEF) --report $(ECO_CHANGES)
+
+eco-check-fails: $(ECO_FINAL_DEF) $(FINAL_DEF) $(FINAL_NETLIST)
+	@mkdir -p $(ECO_DIR)/altered
+	python3 -B scripts/eco_check.py --alter-move $(ECO_FINAL_DEF) $(ECO_DIR)/altered/moved.def
+	@$(ECO_CHECK) --final $(ECO_DIR)/altered/moved.def --report $(ECO_DIR)/altered/moved.txt > $(ECO_DIR)/altered/moved.out 2>&1; \
+	  status=$$?; grep -E '^FAIL' $(ECO_DIR)/altered/moved.out; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved' $(ECO_DIR)/altered/moved.out; then \
+	    echo "eco-check-fails: the check did not fail on moved.def (exit $$status)"; exit 1; fi; \
+	  echo "eco-check-fails: the check fails on moved.def, as it must"
+
+# Views and sign-off of the current release
+# The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
+# targets, scan shift, four-state reset and idle power, and the sign-off command with the ECO's configuration.
+ECO_SIGNOFF_CONFIG = signoff/mcr_eco.toml
+ECO_SIGNOFF_OUT = build/signoff/mcr_eco
+ECO_OVERRIDES = VIEW_FLOW_DIR=$(ECO_FLOW_DIR) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+  FINAL_SPEF=$(ECO_FINAL_SPEF) FINAL_GDS=$(ECO_GDS) VIEWS_CHECK_DIR=$(ECO_DIR)/views-check \
+  VIEWS_SIGNOFF_REPORT=$(ECO_SIGNOFF_OUT)/report.json VIEWS_COMMIT_DIR=eco/views PLACED_DEF=$(ECO_FINAL_DEF) \
+  FEEDS_DEF=$(ECO_FINAL_DEF) CHECKS_DIR=$(ECO_DIR)/checks $(ECO_BENCH_OVERRIDES)
+ECO_OWN_CHECKS = eco-check layout-views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)" \
+  "reset-x RESET_NETLISTS='$(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST)'" idle-power
+
+.PHONY: views views-commit-eco signoff eco-signoff-run
+views: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF)
+	$(MAKE) --no-print-directory layout-views $(ECO_OVERRIDES)
+
+views-commit-eco: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF)
+	$(MAKE) --no-print-directory views-commit $(ECO_OVERRIDES)
+
+signoff: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)
+	@mkdir -p $(ECO_FLOW_DIR)/reports
+	@failed=""; \
+	$(MAKE) --no-print-directory feeds-check $(ECO_OVERRIDES) || failed="$$failed feeds-check"; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  eval $(MAKE) --no-print-directory $(ECO_OVERRIDES) $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off command and every own check passed"

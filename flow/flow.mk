@@ -164,7 +164,7 @@ CLOCK_FIGURES = FIGURES_SETTINGS=flow/settings.tcl FIGURES_SDC=$(SYNTH_SDC) FIGU
   sta -no_splash -exit scripts/clock_tree_figures.tcl
 CELL_SHARE = python3 scripts/cell_share.py
 
-.PHONY: handoff-figures handoff-figures-fail signoff
+.PHONY: handoff-figures handoff-figures-fail signoff-1.0
 
 handoff-figures: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/reports
@@ -199,33 +199,39 @@ handoff-figures-fail: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 # Each written by a layout session of its own at one corner: both modes' constraints as the timer resolves them behind
 # the tree, the abstract LEF at the slow corner, and a Liberty timing model at each corner. The GDS, netlist and
 # parasitics are copies, the last with its date taken out, so that a view built twice is the same file.
-VIEWS_DIR = $(FLOW_DIR)/views
+# VIEW_FLOW_DIR names another layout folder whose final database the views and checks are made of (the ECO's).
+VIEW_FLOW_DIR ?= $(FLOW_DIR)
+VIEW_ENVIRONMENT = $(FLOW_ENVIRONMENT) FLOW_BUILD=$(abspath $(VIEW_FLOW_DIR))
+VIEWS_DIR = $(VIEW_FLOW_DIR)/views
+VIEWS_COMMIT_DIR ?= views
 VIEW_SDC = $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS_DIR)/mcr_$(mode)_$(corner).sdc))
 COMMITTED_VIEWS = $(addprefix $(VIEWS_DIR)/,mcr.lef mcr_slow.lib mcr_fast.lib)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,mcr.gds mcr.v mcr_slow.spef mcr_fast.spef) $(VIEW_SDC) $(COMMITTED_VIEWS)
-VIEW_INPUTS = $(FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(FLOW_SETTINGS)
-VIEW_SESSION = $(FLOW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/views.tcl
+VIEW_INPUTS = $(VIEW_FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(FLOW_SETTINGS)
+VIEW_SESSION = $(VIEW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/views.tcl
 
-.PHONY: views views-check views-check-fails views-commit
-views: $(VIEW_FILES) views-check
+# make views builds the views of the current release (eco/eco.mk); layout-views those of VIEW_FLOW_DIR
+.PHONY: layout-views views-1.0 views-check views-check-fails views-commit
+layout-views: $(VIEW_FILES) views-check
+views-1.0: layout-views
 
 # $(call view_sdc,MODE,CORNER)
 define view_sdc
 $(VIEWS_DIR)/mcr_$(1)_$(2).sdc: private THREADS = 1
 $(VIEWS_DIR)/mcr_$(1)_$(2).sdc: $(VIEW_INPUTS) constraints/$(1).sdc
-	@mkdir -p $(FLOW_DIR)/logs
-	FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(1) $$(VIEW_SESSION) > $(FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 || \
-	  { tail -20 $(FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1; }
+	@mkdir -p $(VIEW_FLOW_DIR)/logs
+	FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(1) $$(VIEW_SESSION) > $(VIEW_FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 || \
+	  { tail -20 $(VIEW_FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call view_sdc,$(mode),$(corner)))))
 
 $(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef: private THREADS = 1
 $(VIEWS_DIR)/mcr_slow.lib $(VIEWS_DIR)/mcr.lef &: $(VIEW_INPUTS) $(VIEWS_DIR)/mcr_func_slow.sdc
-	FLOW_VIEW_CORNER=slow $(VIEW_SESSION) > $(FLOW_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_slow.log; exit 1; }
+	FLOW_VIEW_CORNER=slow $(VIEW_SESSION) > $(VIEW_FLOW_DIR)/logs/views_slow.log 2>&1 || { tail -20 $(VIEW_FLOW_DIR)/logs/views_slow.log; exit 1; }
 
 $(VIEWS_DIR)/mcr_fast.lib: private THREADS = 1
 $(VIEWS_DIR)/mcr_fast.lib: $(VIEW_INPUTS) $(VIEWS_DIR)/mcr_func_fast.sdc
-	FLOW_VIEW_CORNER=fast $(VIEW_SESSION) > $(FLOW_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_fast.log; exit 1; }
+	FLOW_VIEW_CORNER=fast $(VIEW_SESSION) > $(VIEW_FLOW_DIR)/logs/views_fast.log 2>&1 || { tail -20 $(VIEW_FLOW_DIR)/logs/views_fast.log; exit 1; }
 
 # The GDS writer stamps the library and each cell with the time of writing. The copy gets zeros there.
 define GDS_WITHOUT_DATES
@@ -257,20 +263,20 @@ $(VIEWS_DIR)/mcr_slow.spef $(VIEWS_DIR)/mcr_fast.spef: $(FINAL_SPEF)
 
 # Copies the committed views from the last build, to be committed with the change that moved them
 views-commit: $(COMMITTED_VIEWS)
-	@mkdir -p views
-	cp $^ views/
-	@echo "views-commit: views/ now holds the built $(notdir $^)"
+	@mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $^ $(VIEWS_COMMIT_DIR)/
+	@echo "views-commit: $(VIEWS_COMMIT_DIR)/ now holds the built $(notdir $^)"
 
 # View check
 # The LEF against the DEF, each Liberty model's port arcs against the block's own timing at its corner, and each
 # resolved constraint file against its source, in one session each, and against sign-off's slacks.
 # views-check-fails runs the same on altered copies and must see each fail.
-VIEWS_CHECK_DIR = build/views-check
-VIEWS_SIGNOFF_REPORT = build/signoff/mcr/report.json
+VIEWS_CHECK_DIR ?= build/views-check
+VIEWS_SIGNOFF_REPORT ?= build/signoff/mcr/report.json
 CHECK_VIEWS = python3 scripts/check_views.py
 # $(call view_timing,CORNER,KIND,SDC,OUT)
 view_timing = CHECK_CORNER=$(1) CHECK_KIND=$(2) CHECK_SDC=$(abspath $(3)) CHECK_SPEF=$(abspath $(VIEWS_DIR)/mcr_$(1).spef) \
-  CHECK_OUT=$(abspath $(4)) $(FLOW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/check_views.tcl > $(4).log 2>&1 || \
+  CHECK_OUT=$(abspath $(4)) $(VIEW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/check_views.tcl > $(4).log 2>&1 || \
   { tail -20 $(4).log; exit 1; }
 
 views-check: private THREADS = 1
@@ -356,16 +362,17 @@ feeds-check-fails: $(FEEDS_DEF)
 	  echo "feeds-check-fails: the feed check passed on shifted_vss.def"; exit 1; fi; \
 	  echo "feeds-check-fails: the feed check fails on shifted_vss.def, as it must"
 
-# Sign-off
+# Sign-off of release 1.0
 # From a clean checkout: synthesis, the whole layout flow to GDS, the feed-point check, the sign-off command, the
 # hand-off views and figures, and the own checks of the routed netlist (floorplan and scan targets, scan shift,
-# four-state reset, idle power). All run even when one fails, and the target fails if any does.
+# four-state reset, idle power). All run even when one fails, and the target fails if any does. make signoff
+# (eco/eco.mk) does the same for the current release, whose layout is the ECO on this one.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, which later runs are held to.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS = views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
+SIGNOFF_OWN_CHECKS = layout-views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
   "reset-x RESET_NETLISTS='$(SYNTH_NETLIST) $(FINAL_NETLIST)'" idle-power
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(COMMITTED_VIEWS)
+signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(COMMITTED_VIEWS)
 	@mkdir -p $(FLOW_DIR)/reports
 	@failed=""; \
 	$(MAKE) --no-print-directory feeds-check || failed="$$failed feeds-check"; \

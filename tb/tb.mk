@@ -93,14 +93,21 @@ bench-lockstep:
 	rm -rf $(MUTANT_DIR) && python3 -B tests/mutant_copy.py $(MUTANT) $(MUTANT_DIR) --lockstep
 	@$(MAKE) --no-print-directory bench TB_DIR=$(MUTANT_DIR)/bench TB_RTL_LIST=$(MUTANT_DIR)/mcr.f
 
-# The bank arbiter's bound with two readers (interface specification, Service under contention),
-# proved on the RTL or on a copy of it (ARBITER_RTL), with ARBITER_MUTANT set in that copy's arbiter
-ARBITER_RTL ?= rtl
+# The bank arbiter's service bound (interface specification, Service under contention), proved on
+# the release 1.1 arbiter of make eco-src. arbiter-bound-fails passes when the checks fail on the
+# release 1.0 arbiter and on mutated copies of the new arbiter and the branch. ARBITER_RTL can name
+# another copy, with ARBITER_MUTANT set in that copy's arbiter.
+ARBITER_RTL ?= build/eco/src/rtl
 ARBITER_MUTANT ?= 0
 ARBITER_DIR ?= build/arbiter_bound
+ARBITER_JOBS ?= 2
 
-.PHONY: arbiter-bound
+.PHONY: arbiter-bound arbiter-bound-fails
 
-arbiter-bound:
+arbiter-bound: eco-src
 	rm -rf $(ARBITER_DIR)
-	python3 -B tests/arbiter_bound.py $(ARBITER_DIR) --rtl $(ARBITER_RTL) --mutant $(ARBITER_MUTANT)
+	python3 -B tests/arbiter_bound.py $(ARBITER_DIR) --rtl $(ARBITER_RTL) --mutant $(ARBITER_MUTANT) --jobs $(ARBITER_JOBS)
+
+arbiter-bound-fails: eco-src
+	rm -rf $(ARBITER_DIR)-fails
+	python3 -B tests/arbiter_bound.py $(ARBITER_DIR)-fails --group fails --rtl $(ARBITER_RTL) --release-rtl rtl --jobs $(ARBITER_JOBS)

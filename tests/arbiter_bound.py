@@ -1,92 +1,184 @@
 """Service bound of one bank's read arbiter, proved with SymbiYosys on tests/arbiter_bound.sv.
 
-Each job names its expected verdict. The run fails when any job ends otherwise, so a job that errors
-or runs out of time fails too.
+Each job names its expected verdict. The run fails when any job ends otherwise, so a job that errors,
+ends undecided or runs out of time fails too, and so does a failure without a trace of the bound.
 """
 
 import argparse
 import concurrent.futures
+import os
 import pathlib
+import re
+import signal
 import subprocess
 import sys
+import time
 
 TESTS = pathlib.Path(__file__).resolve().parent
 ROOT = TESTS.parent
 
+BOUND = dict(READERS=8, WRITES=1, RETURNS=14, CYCLES=28)
+SOURCES = {
+    "arbiter_bound": ["mcr_round_robin.v", "mcr_bank_arbiter.v"],
+    "branch_protocol": ["mcr_round_robin.v", "mcr_flit_address.v", "mcr_branch.v"],
+}
+CHECKS = {"returns_bound", "passes_bound", "cycles_bound", "protocol"}
 
-def jobs():
-    found = []
-
-    # Two readers and no write: the read that lost wins when it comes back
-    for track in range(8):
-        for other in range(8):
-            if other != track:
-                found.append((f"pair_{track}_{other}", "PASS",
-                              dict(TRACK=track, READERS=(1 << track) | (1 << other), WRITES=0, LOSSES=1), 0))
-
-    # The same claim one loss tighter, a held write in the way, and a third reader
-    found.append(("pair_no_loss", "FAIL", dict(TRACK=5, READERS=0x24, WRITES=0, LOSSES=0), 0))
-    found.append(("pair_with_writes", "FAIL", dict(TRACK=5, READERS=0x24, WRITES=1, LOSSES=1), 0))
-    # A third reader: a search for a read passed over by 40 grants, which the prover took too long to find
-    found.append(("three_readers", "FAIL", dict(TRACK=5, READERS=0xA4, WRITES=0, LOSSES=63, PASSED=40), 90))
-    return found
+# Edits of the RTL, each of which must be found exactly once
+MUTATIONS = {
+    "no_exclusion": ("mcr_bank_arbiter.v", "lost <= (|(refused & due)) ? (refused & due) : refused;",
+                     "lost <= refused;"),
+    "no_priority": ("mcr_bank_arbiter.v", "assign candidates = (|returning) ? returning : read_request;",
+                    "assign candidates = read_request;"),
+    "no_retry": ("mcr_branch.v", "assign retry = previous_live & ~read_hit;", "assign retry = 1'b0;"),
+}
 
 
-# depth 0 is a proof, any other depth a bounded search
-def run(name, parameters, depth, rtl, mutant, folder):
-    sources = [rtl / "mcr_round_robin.v", rtl / "mcr_bank_arbiter.v", TESTS / "arbiter_bound.sv"]
-    settings = "\n".join(f"chparam -set {key} {value} arbiter_bound" for key, value in parameters.items())
-    if mutant:
-        settings += f"\nchparam -set MUTANT {mutant} mcr_bank_arbiter"
-    options = f"mode bmc\ndepth {depth}" if depth else "mode prove"
-    engine = "smtbmc yices" if depth else "abc pdr"
-    script = f"""[options]
-{options}
+def job(name, expected, top="arbiter_bound", rtl="patched", mutation=None, **changes):
+    parameters = {**BOUND, **changes} if top == "arbiter_bound" else {}
+    return dict(name=name, expected=expected, top=top, rtl=rtl, mutation=mutation, parameters=parameters)
 
-[engines]
-{engine}
 
-[script]
-read -formal {' '.join(path.name for path in sources)}
-{settings}
-prep -top arbiter_bound
+def jobs(group):
+    if group == "bound":
+        return [
+            # Any readers, held and new writes
+            job("bound", "PASS"),
+            job("bound_13_returns", "FAIL", RETURNS=13, CYCLES=0),
+            job("bound_26_cycles", "FAIL", RETURNS=0, CYCLES=26),
 
-[files]
-{chr(10).join(str(path) for path in sources)}
-"""
-    job = folder / f"{name}.sby"
-    job.write_text(script)
+            # No writes
+            job("no_writes", "PASS", WRITES=0, RETURNS=13, CYCLES=26),
+            job("no_writes_12_returns", "FAIL", WRITES=0, RETURNS=12, CYCLES=0),
+
+            # Two readers: the read that lost wins when it comes back, unless a held write was in the way
+            job("pair", "PASS", READERS=2, WRITES=0, RETURNS=1, CYCLES=2),
+            job("pair_with_writes", "PASS", READERS=2, RETURNS=2, CYCLES=4),
+            job("pair_with_writes_1_return", "FAIL", READERS=2, RETURNS=1, CYCLES=0),
+
+            # The assumption, on the branch
+            job("branch_protocol", "PASS", top="branch_protocol"),
+        ]
+    return [
+        job("release_1_0", "FAIL", rtl="release"),
+        job("no_exclusion", "FAIL", mutation="no_exclusion"),
+        job("no_priority", "FAIL", mutation="no_priority"),
+        job("branch_no_retry", "FAIL", top="branch_protocol", mutation="no_retry"),
+    ]
+
+
+# Pairs of the name that the job reads and the file it comes from
+def sources(entry, arguments, folder):
+    rtl = arguments.release_rtl if entry["rtl"] == "release" else arguments.rtl
+    found = [(name, rtl / name) for name in SOURCES[entry["top"]]]
+    if entry["mutation"]:
+        target, old, new = MUTATIONS[entry["mutation"]]
+        text = (rtl / target).read_text()
+        if text.count(old) != 1:
+            raise ValueError(f"expected one '{old}' in {rtl / target}, found {text.count(old)}")
+        mutated = folder / f"{entry['name']}.{target}"
+        mutated.write_text(text.replace(old, new))
+        found = [(name, mutated if name == target else path) for name, path in found]
+    return found + [("arbiter_bound.sv", TESTS / "arbiter_bound.sv")]
+
+
+# A bound that should hold is proved by induction over the lemmas, which name registers of the
+# patched arbiter. A bound that should fail is searched for without them, to the depth below.
+def script(entry, files, mutant):
+    proving = entry["expected"] == "PASS"
+    top = entry["top"]
+    lines = [
+        "[options]",
+        "mode prove",
+        f"depth {6 if proving else 40}",
+        "timeout 300",
+        "",
+        "[engines]",
+        "smtbmc yices",
+        "",
+        "[script]",
+        f"read -formal {' '.join(name for name, _ in files)}",
+    ]
+    if top == "arbiter_bound":
+        parameters = dict(entry["parameters"], LEMMAS=int(proving))
+        lines.append(f"chparam {' '.join(f'-set {key} {value}' for key, value in parameters.items())} arbiter_bound")
+        if mutant:
+            lines.append(f"chparam -set MUTANT {mutant} mcr_bank_arbiter")
+    lines += [f"hierarchy -top {top}", "proc", "flatten"]
+    if proving and top == "arbiter_bound":
+        lines += ["cd arbiter_bound", "connect -set group_lost u_arbiter.lost",
+                  "connect -set group_due u_arbiter.due", "cd .."]
+    lines += [f"prep -top {top}", "", "[files]"]
+    lines += [f"{name} {path}" for name, path in files]
+    return "\n".join(lines) + "\n"
+
+
+def run(entry, arguments, folder):
+    name = entry["name"]
+    started = time.monotonic()
     try:
-        result = subprocess.run(["sby", "-f", job.name], cwd=folder, capture_output=True, text=True, timeout=600)
-    except subprocess.TimeoutExpired:
-        return "TIMEOUT"
-    (folder / f"{name}.log").write_text(result.stdout + result.stderr)
-    for line in reversed(result.stdout.splitlines()):
-        if "DONE (" in line:
-            return line.split("DONE (")[1].split(",")[0]
-    return "ERROR"
+        files = sources(entry, arguments, folder)
+    except (OSError, ValueError) as error:
+        return "ERROR", str(error), 0.0
+    (folder / f"{name}.sby").write_text(script(entry, files, arguments.mutant))
+    with open(folder / f"{name}.log", "w") as log:
+        process = subprocess.Popen(["sby", "-f", f"{name}.sby"], cwd=folder, stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            process.wait(timeout=400)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            return "TIMEOUT", "", time.monotonic() - started
+    seconds = time.monotonic() - started
+    text = (folder / f"{name}.log").read_text()
+    done = re.search(r"DONE \((\w+)", text)
+    verdict = done.group(1) if done else "ERROR"
+
+    # A pass must be a proof and a failure must trace the bound itself
+    if verdict == "PASS" and "successful proof by k-induction" not in text:
+        return "UNPROVED", "", seconds
+    if verdict == "FAIL":
+        failed = sorted(set(re.findall(r"failed assertion \w+\.(\w+) at .* step (\d+)", text)))
+        failed = [(label, step) for label, step in failed if label in CHECKS]
+        trace = re.search(r"counterexample trace \[basecase\]: (\S+)", text)
+        if not failed or not trace or not (folder / trace.group(1)).is_file():
+            return "FAIL_WITHOUT_TRACE", "", seconds
+        labels = ", ".join(label for label, _ in failed)
+        steps = "/".join(sorted({step for _, step in failed}))
+        return verdict, f"{labels} at step {steps}, {os.path.relpath(folder / trace.group(1))}", seconds
+    return verdict, "", seconds
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder", type=pathlib.Path)
-    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl")
+    parser.add_argument("--group", choices=["bound", "fails"], default="bound",
+                        help="the bound and its tightness on the patched arbiter, or its failure on "
+                             "release 1.0 and on mutated copies")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "build/eco/src/rtl")
+    parser.add_argument("--release-rtl", type=pathlib.Path, default=ROOT / "rtl")
     parser.add_argument("--mutant", type=int, default=0, help="the MUTANT parameter of a copy from mutant_copy.py")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
+    arguments.folder = arguments.folder.absolute()
+    arguments.rtl = arguments.rtl.resolve()
+    arguments.release_rtl = arguments.release_rtl.resolve()
     arguments.folder.mkdir(parents=True, exist_ok=True)
 
     failed = 0
+    started = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
-        futures = {name: (expected, pool.submit(run, name, parameters, depth, arguments.rtl.resolve(),
-                                                  arguments.mutant, arguments.folder.resolve()))
-                   for name, expected, parameters, depth in jobs()}
-        for name, (expected, future) in futures.items():
-            verdict = future.result()
-            ok = verdict == expected
+        entries = jobs(arguments.group)
+        futures = [(entry, pool.submit(run, entry, arguments, arguments.folder)) for entry in entries]
+        for entry, future in futures:
+            verdict, detail, seconds = future.result()
+            ok = verdict == entry["expected"]
             failed += not ok
-            print(f"{'ok  ' if ok else 'BAD '} {name}: {verdict}, expected {expected}")
-    print(f"{len(futures) - failed} as expected, {failed} not")
+            detail = f" ({detail})" if detail else ""
+            print(f"{'ok  ' if ok else 'BAD '} {entry['name']}: {verdict}{detail}, expected {entry['expected']}, "
+                  f"{seconds:.0f} s")
+    print(f"{len(futures) - failed} as expected, {failed} not, {time.monotonic() - started:.0f} s")
     sys.exit(1 if failed else 0)
 
 

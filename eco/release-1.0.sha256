@@ -1,0 +1,1 @@
+2f0b864241103cd37665ead207c33e3d8d2773de4088b360ae8b69af9eee7562
