@@ -198,8 +198,9 @@ Data flow
      - Per-cell reference counts, merge of up to nine releases a cycle, frees
    * - ``mcr_bank_arbiter``
      - ``BANKS``
-     - Held write flag, round-robin read with same-row combining that starts
-       at a read which lost, new write, the bank's pins, the grant register
+     - Held write flag, round-robin read with same-row combining, in which
+       reads that lost together come back as a group ahead of the others, new
+       write, the bank's pins, the grant register
    * - ``mcr_read_crossbar``
      - 8
      - ``BANKS``:1 x 128 AND-OR per branch on the registered grants
@@ -302,12 +303,33 @@ the bank. A new write that loses sets the bank's one-bit held flag and is
 written in the next cycle from the held write bus, ahead of everything.
 
 A branch learns that its read lost only two cycles later, and by then it has
-issued the read behind it, which it will drop. That dropped read can still
-win the bank and move the round-robin order past its own branch just before
-the lost read returns, and several branches caught so can lose to each other
-for ever. Each arbiter therefore remembers which reads lost in the cycle
-before, and its round-robin order starts at such a branch when the read comes
-back, two cycles after it lost.
+issued the read behind it, which it will drop and send again. A read that
+lost therefore comes back exactly two cycles later, and the arbiter knows
+which reads those are: the ones it refused two cycles before. In release 1.0
+the round-robin order started at such a branch when its read came back. With
+three or more readers that gave no bound, because a dropped read could still
+win and move the order, and reads that lost together could lose to each
+other again for as long as the others kept reading.
+
+Since release 1.1 the reads that lose in one cycle form a group. When they
+come back they go ahead of every other read of that bank, and the order
+among them is the round-robin one. A member that loses again stays in the
+group, but a read that loses while members of the group are still waiting
+joins none and comes back as an ordinary read. The group therefore only
+shrinks, and a read that lost is granted within two groups of at most seven,
+that is at its 14th return in a cycle without a held write. Reads that lose
+in even and in odd cycles form separate groups, since each comes back in its
+own parity. The arbiter keeps two more registers of eight bits for this: the
+reads refused in the cycle before, taken into the group or not, and the group
+that is back in the current cycle.
+
+For example, with all eight branches reading one bank, branch 0 wins and the
+other seven form a group. When they come back, branch 1 wins, say, and a new
+read of branch 0 that arrives in the same cycle loses but joins no group. It
+keeps losing to the six others of the group, and once the last of them is
+granted it loses once more and forms a group with the reads that lost in that
+cycle, in which it may come last. This is the worst case that the arbiter
+proof finds, 14 returns after the first try.
 
 Because a held write always goes first in the next cycle, only one write is
 held in the whole block at any time. Ingress therefore keeps the previous

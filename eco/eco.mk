@@ -177,3 +177,17 @@ signoff: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(EC
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
+
+# The [frozen] table of the ECO's configuration, generated from the ECO check and committed with the layout it
+# describes; eco-frozen-check fails when the committed table no longer matches the layout
+ECO_FROZEN = signoff/mcr_eco.frozen.toml
+ECO_FROZEN_COMMAND = python3 -B scripts/eco_frozen.py $(ECO_CHANGES) --start $(FINAL_DEF)
+
+.PHONY: eco-frozen eco-frozen-check
+eco-frozen: eco-check
+	$(ECO_FROZEN_COMMAND) --out $(ECO_FROZEN)
+
+eco-frozen-check: eco-check
+	@$(ECO_FROZEN_COMMAND) --out $(ECO_DIR)/frozen.toml > /dev/null
+	@if cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN); then echo "eco frozen: $(ECO_FROZEN) matches the layout"; \
+	else echo "FAIL eco frozen: $(ECO_FROZEN) differs from the layout's changes (make eco-frozen)"; exit 1; fi
