@@ -7,6 +7,17 @@ could show. The table keeps each finding, the fix that went into the plan,
 and the test or run that covers it. Run names are those of the testbench
 (``+test=NAME``) and of the layout flow.
 
+The bank arbiter change of release 1.1 got the same review from a reviewer
+with no part in it, given the specification and the change (rows 14 and 15).
+The cases worked that found no fault: one, two, three and eight readers of
+one bank; a held write in the cycle a group returns; a new write every
+cycle; reads of one row granted together; the read sent behind a lost one
+landing in the same bank; a core reset in the middle of a group; the bank
+clock gate, which was proved to close only when no group state is pending;
+the two-reader promise and the VC start bound in the testbench; and the
+bound itself, recounted by hand and searched to 47 cycles with eight readers
+and writes.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -137,3 +148,35 @@ and the test or run that covers it. Run names are those of the testbench
      - None in the design. The interface specification promises at least
        0.95 flits a cycle to such a reader.
      - ``write_vs_read`` run, rate checked in each of four rounds
+   * - 14
+     - Release 1.1 arbiter, first version. The group of a read was decided
+       in the same cycle as its grant, so the cone into the group register
+       ran from the branch read requests through the group select, the
+       round-robin, the row select, the row compare and the group test: 26
+       cells, where the worst arbiter cone of 1.0 (into ``grant``) had 16.
+       Synthesized alone at the slow corner, it kept 30 ps from the request
+       inputs, before any wire from a far branch. In the first ECO trial its
+       endpoints were the worst of the block, 7 ps short at global routing
+       after repair.
+     - high
+     - The group is formed a cycle later from registers: ``due`` is loaded
+       from the registered refusals (``asked & ~grant``) and a copy of
+       ``due`` one cycle old, and a pending group is selected by ``|due``.
+       The change was proved equal to the first version under eight branch
+       pipelines with writes.
+     - ECO timing in the run record of release 1.1; ``make arbiter-bound``
+       on the revised arbiter
+   * - 15
+     - Checks and documents still described the 1.0 arbiter: the
+       ``three_readers`` job of ``make arbiter-bound`` expected to find a
+       read passed over by 40 grants, which grouping rules out, and the
+       specification said that the round-robin order starts at a read that
+       lost. ``favour`` is tied to zero in every round-robin instance since
+       release 1.1, so its logic is dead, and mutant 4 of the 1.0 record,
+       which sits in it, is now equivalent.
+     - low
+     - The proof jobs were rewritten for the bound of 14 returns, and the
+       specification for the group order. The ``favour`` input stays in
+       the round-robin, since removing it would change the branch's
+       arbiters too, and synthesis removes its logic.
+     - ``make arbiter-bound`` and ``make arbiter-bound-fails``

@@ -319,9 +319,11 @@ joins none and comes back as an ordinary read. The group therefore only
 shrinks, and a read that lost is granted within two groups of at most seven,
 that is at its 14th return in a cycle without a held write. Reads that lose
 in even and in odd cycles form separate groups, since each comes back in its
-own parity. The arbiter keeps two more registers of eight bits for this: the
-reads refused in the cycle before, taken into the group or not, and the group
-that is back in the current cycle.
+own parity. The arbiter keeps two more registers of eight bits for this: the group that
+is back in the current cycle and the one that was back in the cycle before.
+The next group is formed a cycle after the loss from the registered refusals
+(the reads asked for and not granted) and that older group, which keeps the
+choice off the path through the round-robin and the row compare.
 
 For example, with all eight branches reading one bank, branch 0 wins and the
 other seven form a group. When they come back, branch 1 wins, say, and a new

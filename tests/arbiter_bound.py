@@ -26,9 +26,8 @@ CHECKS = {"returns_bound", "passes_bound", "cycles_bound", "protocol"}
 
 # Edits of the RTL, each of which must be found exactly once
 MUTATIONS = {
-    "no_exclusion": ("mcr_bank_arbiter.v", "lost <= (|(refused & due)) ? (refused & due) : refused;",
-                     "lost <= refused;"),
-    "no_priority": ("mcr_bank_arbiter.v", "assign candidates = (|returning) ? returning : read_request;",
+    "no_exclusion": ("mcr_bank_arbiter.v", "due <= (|kept) ? kept : lost;", "due <= lost;"),
+    "no_priority": ("mcr_bank_arbiter.v", "assign candidates = (|due) ? (read_request & due) : read_request;",
                     "assign candidates = read_request;"),
     "no_retry": ("mcr_branch.v", "assign retry = previous_live & ~read_hit;", "assign retry = 1'b0;"),
 }
@@ -106,8 +105,8 @@ def script(entry, files, mutant):
             lines.append(f"chparam -set MUTANT {mutant} mcr_bank_arbiter")
     lines += [f"hierarchy -top {top}", "proc", "flatten"]
     if proving and top == "arbiter_bound":
-        lines += ["cd arbiter_bound", "connect -set group_lost u_arbiter.lost",
-                  "connect -set group_due u_arbiter.due", "cd .."]
+        lines += ["cd arbiter_bound", "connect -set group_due u_arbiter.due",
+                  "connect -set group_before u_arbiter.due_before", "cd .."]
     lines += [f"prep -top {top}", "", "[files]"]
     lines += [f"{name} {path}" for name, path in files]
     return "\n".join(lines) + "\n"

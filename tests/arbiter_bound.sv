@@ -133,17 +133,22 @@ module arbiter_bound #(
         cycles_bound: assert (budget >= 0);
     end
 
-  // Lemmas that make the bound inductive. The runner ties these two to the arbiter's own lost and
-  // due registers after flattening, since the prover reads no hierarchical names.
-  logic [7:0] group_lost;
+  // Lemmas that make the bound inductive. The runner ties group_due and group_before to the
+  // arbiter's due and due_before registers after flattening, since the prover reads no
+  // hierarchical names. The group back in the next cycle is formed here from the port view.
   logic [7:0] group_due;
+  logic [7:0] group_before;
   logic [7:0] refused;
-  logic [3:0] lost_count;
+  logic [7:0] kept;
+  logic [7:0] group_next;
+  logic [3:0] next_count;
   logic [3:0] due_count;
   logic       pending;
 
   assign refused = request_1 & ~read_grant;
-  assign lost_count = count(group_lost);
+  assign kept = refused & group_before;
+  assign group_next = (|kept) ? kept : refused;
+  assign next_count = count(group_next);
   assign due_count = count(group_due);
   assign pending = tracking && verdict && !first && !sent_held && !granted;
 
@@ -157,8 +162,6 @@ module arbiter_bound #(
       if (!reset) begin
         assert ((read_grant & ~request_1) == 8'd0);
         assert ((grant_1 & ~request_2) == 8'd0);
-        assert ((group_lost & ~refused) == 8'd0);
-        assert ((refused == 8'd0) || (group_lost != 8'd0));
         assert ((group_due & ~back) == 8'd0);
         assert (((request_1 | request_2) & ~readers) == 8'd0 || READERS == 8);
         if (tracking) begin
@@ -169,7 +172,7 @@ module arbiter_bound #(
             if (first)
               assert (misses == 5'd0);
             if (!granted)
-              assert (misses + pending + lost_count <= (group_lost[track] ? INSIDE : OUTSIDE));
+              assert (misses + pending + next_count <= (group_next[track] ? INSIDE : OUTSIDE));
             if (CYCLES != 0)
               assert (int'(budget) + 2 * (int'(misses) + int'(!sent_held && !first)) + 1 >= CYCLES);
           end else begin
