@@ -40,7 +40,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci equiv-placed early
+CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function

@@ -8,6 +8,8 @@ ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_RTL_LIST = $(ECO_SRC)/rtl/mcr.f
 ECO_SOURCES = $(ECO_SRC)/done
 
+include eco/bench.mk
+
 .PHONY: eco-src
 
 eco-src: $(ECO_SOURCES)
@@ -191,3 +193,12 @@ eco-frozen-check: eco-check
 	@$(ECO_FROZEN_COMMAND) --out $(ECO_DIR)/frozen.toml > /dev/null
 	@if cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN); then echo "eco frozen: $(ECO_FROZEN) matches the layout"; \
 	else echo "FAIL eco frozen: $(ECO_FROZEN) differs from the layout's changes (make eco-frozen)"; exit 1; fi
+
+# Continuous integration of the ECO's function: the sign-off command's checks of design, bench, coverage and
+# mutants with the ECO's configuration on the patched RTL, the directed case on both releases and the arbiter
+# proof, so the patch cannot go stale
+.PHONY: ci-eco-function ci-eco
+ci-eco-function: $(ECO_SOURCES)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/eco_function -j 8
+
+ci-eco: ci-eco-function bench-case bench-case-fails arbiter-bound

@@ -34,7 +34,7 @@ proc hold_released {hold} {
         if {$inst eq "NULL"} {
             continue
         }
-        $inst setPlacementStatus [expr {$hold ? "FIRM" : [lindex $entry 2]}]
+        $inst setPlacementStatus [expr {$hold ? "LOCKED" : [lindex $entry 2]}]
     }
 }
 
@@ -65,4 +65,19 @@ proc hold_released_cells {released} {
 proc release_cells {} {
     unset_dont_touch [get_cells *]
     hold_port_buffers
+}
+
+# Released cells that stand elsewhere than in the released database; any stops the stage
+proc check_released_places {step} {
+    set moved {}
+    dict for {name entry} $::released {
+        set inst [[block] findInst $name]
+        if {$inst ne "NULL" && [center $inst] ne [lindex $entry 1]} {
+            lappend moved $name
+        }
+    }
+    puts "placement: [llength $moved] released cells moved after $step"
+    if {[llength $moved] > 0} {
+        flow_fail "released cells moved after $step: [lrange $moved 0 4]"
+    }
 }

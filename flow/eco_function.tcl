@@ -516,6 +516,7 @@ set_placement_padding -instances [get_cells [dict keys $new_cells]] -left $eco_c
 detailed_placement
 set_placement_padding -instances [get_cells [dict keys $new_cells]] -left 0 -right 0
 hold_released 0
+check_released_places "placement 1"
 
 # Scan chains
 # Each chain is traced from its scan input, through the buffers and inverter pairs that repair put on its
@@ -654,12 +655,13 @@ report_corner_summary eco_function "functional mode, global routes, before repai
 report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} -digits 1 > $build_dir/reports/eco_function.before_repair.rpt
 hold_released_cells $released
 global_route -start_incremental
+hold_released 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again -max_buffer_percent $hold_buffer_percent
-hold_released 1
 detailed_placement
 hold_released 0
+check_released_places "placement 2"
 global_connect
 global_route -end_incremental
 release_cells

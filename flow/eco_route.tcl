@@ -11,33 +11,22 @@ detailed_route -output_drc $build_dir/reports/eco_route.drc.rpt -droute_time_lim
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 # Routes that end in violations
-# Each round takes the wires off the nets that the router's report names and routes them again, with the rest
-# in place, up to three rounds. The first trial's single pass left 115 violations of via spacing and shorts on
-# M4 to M7 over the arbiters, where every branch's read requests meet the new logic.
-proc violating_nets {report} {
+# The router stops when its count of violations no longer falls, and a further call goes on from the wires it
+# left. In the trials the violations stood over the banks, where the new logic's wires from the far branches
+# cross, and taking the wires off the named nets to route them again only multiplied them (310 became 13,844).
+# So the router is called again as it stands, up to three more times.
+proc route_violations {report} {
     set channel [open $report]
-    set text [read $channel]
+    set count [regexp -all -line {^violation type:} [read $channel]]
     close $channel
-    set names [dict create]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-        dict set names $name 1
-    }
-    return [dict keys $names]
+    return $count
 }
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
-    set nets [violating_nets $build_dir/reports/eco_route.drc.rpt]
-    if {[llength $nets] == 0} {
+    set violations [route_violations $build_dir/reports/eco_route.drc.rpt]
+    if {$violations == 0} {
         break
     }
-    set cleared 0
-    foreach name $nets {
-        set net [[block] findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL" && ![$net isSpecial]} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
-        }
-    }
-    puts "routing: round $round routes $cleared nets again that the router's report names"
+    puts "routing: round $round goes on from the wires with $violations violations left"
     detailed_route -output_drc $build_dir/reports/eco_route.drc.rpt -droute_time_limit $route_time_limit \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }

@@ -1,5 +1,8 @@
 """Copy of rtl/ with one of the surviving mutants of the sign-off draw applied, for the testbench.
 
+The mutants of the release 1.1 bank arbiter apply to the patched copy that make eco-src writes, named
+with --rtl. Each changes one line of the arbiter in every bank.
+
 With --lockstep the copy is built twice, unchanged and mutated, under module names of their own, and
 a wrapper named mcr runs both on the same inputs. The bench sees the unchanged outputs, and the
 wrapper prints a BENCH FAIL line at the first falling clock edge where any output of the two differs.
@@ -10,7 +13,7 @@ import pathlib
 import re
 import sys
 
-RTL = pathlib.Path(__file__).resolve().parent.parent / "rtl"
+ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 
 def edit(files, name, old, new):
@@ -69,6 +72,26 @@ def mutant_94(files):
          "          plane_0 <= next_0[k*BANKS +: BANKS];\n")
 
 
+# Release 1.1 arbiter
+def arbiter_line(old, new):
+    return lambda files: edit(files, "mcr_bank_arbiter.v", old, new)
+
+
+GROUP_UPDATE = "      due <= (|kept) ? kept : lost;\n"
+GROUP_SELECT = "assign candidates = (|due) ? (read_request & due) : read_request;"
+
+
+# Bank 1's due bit of branch 0 inverted wherever it is read
+def due_flip(files):
+    edit(files, "mcr_bank_arbiter.v", "module mcr_bank_arbiter (", "module mcr_bank_arbiter #(\n  parameter MUTANT = 0\n) (")
+    edit(files, "mcr_bank_arbiter.v", "  wire [7:0] candidates;\n",
+         "  wire [7:0] candidates;\n  wire [7:0] due_seen = due ^ ((MUTANT == 1) ? 8'h01 : 8'h00);\n")
+    edit(files, "mcr_bank_arbiter.v", GROUP_SELECT,
+         "assign candidates = (|due_seen) ? (read_request & due_seen) : read_request;")
+    edit(files, "mcr_bank_arbiter.v", "      due_before <= due;\n", "      due_before <= due_seen;\n")
+    edit(files, "mcr.v", "      mcr_bank_arbiter u_arbiter (",
+         "      mcr_bank_arbiter #(\n        .MUTANT ((bank == 1) ? 1 : 0)\n      ) u_arbiter (")
+
 MUTANTS = {
     "none": lambda files: None,
     "4": mutant_4,
@@ -76,12 +99,20 @@ MUTANTS = {
     "93": track_reset("9'h1ff"),
     "93-one": track_reset("9'd1"),
     "94": mutant_94,
+    "group-priority": arbiter_line(GROUP_SELECT, "assign candidates = read_request;"),
+    "rejoin": arbiter_line(GROUP_UPDATE, "      due <= lost;\n"),
+    "never-shrink": arbiter_line(GROUP_UPDATE, "      due <= (|kept) ? due_before : lost;\n"),
+    "due-stuck": arbiter_line(GROUP_UPDATE, "      due <= due;\n"),
+    "due-five": arbiter_line(GROUP_UPDATE, "      due <= ((|kept) ? kept : lost) & 8'hdf;\n"),
+    "due-flip": due_flip,
+    "refused-granted": arbiter_line("assign lost = asked & ~grant;", "assign lost = asked;"),
 }
 
 
-def read_rtl():
-    names = [line.split("#")[0].split("//")[0].strip() for line in (RTL / "mcr.f").read_text().splitlines()]
-    return {pathlib.Path(name).name: (RTL.parent / name).read_text() for name in names if name}
+# The file list names files from the project's root; they are read from the given folder
+def read_rtl(folder):
+    names = [line.split("#")[0].split("//")[0].strip() for line in (folder / "mcr.f").read_text().splitlines()]
+    return {pathlib.Path(name).name: (folder / pathlib.Path(name).name).read_text() for name in names if name}
 
 
 def rename(files, prefix):
@@ -153,9 +184,10 @@ def main():
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("folder", type=pathlib.Path)
     parser.add_argument("--lockstep", action="store_true")
+    parser.add_argument("--rtl", type=pathlib.Path, default=ROOT / "rtl", help="folder of the RTL and its mcr.f")
     arguments = parser.parse_args()
 
-    original = read_rtl()
+    original = read_rtl(arguments.rtl)
     mutated = dict(original)
     MUTANTS[arguments.mutant](mutated)
 
