@@ -48,13 +48,15 @@ $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 # The routed database that make rebuilds from release 1.0's committed files. Its DEF must be byte for byte that of
 # release 1.0, or the ECO would patch another layout.
 ECO_START = $(FLOW_DIR)/final.odb
+RELEASE_DEF = $(FLOW_DIR)/final.def
+RELEASE_NETLIST = $(FLOW_DIR)/final.v
 
 .PHONY: eco-start-check
-eco-start-check: $(FINAL_DEF)
-	@expected=$$(cat eco/release-1.0.sha256); found=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
+eco-start-check: $(RELEASE_DEF)
+	@expected=$$(cat eco/release-1.0.sha256); found=$$(sha256sum $(RELEASE_DEF) | cut -d' ' -f1); \
 	if [ "$$found" != "$$expected" ]; then \
-	  echo "FAIL eco start: $(FINAL_DEF) has sha256 $$found, release 1.0's is $$expected"; exit 1; fi; \
-	echo "eco start: $(FINAL_DEF) is release 1.0's routed DEF (sha256 $$found)"
+	  echo "FAIL eco start: $(RELEASE_DEF) has sha256 $$found, release 1.0's is $$expected"; exit 1; fi; \
+	echo "eco start: $(RELEASE_DEF) is release 1.0's routed DEF (sha256 $$found)"
 
 # Patch data
 # The fan-in cones of the endpoints that the RTL change names, from the two synthesized netlists
@@ -109,11 +111,11 @@ $(ECO_FLOW_DIR)/$(2).odb: $(ECO_FLOW_DIR)/$(1).inputs
 	echo "$(1): $$$$seconds s"
 endef
 
-$(ECO_FLOW_DIR)/start.checked: $(FINAL_DEF) eco/release-1.0.sha256
+$(ECO_FLOW_DIR)/start.checked: $(RELEASE_DEF) eco/release-1.0.sha256
 	@$(MAKE) --no-print-directory eco-start-check
 	@mkdir -p $(@D) && touch $@
 
-$(eval $(call eco_stage,eco_function,eco_function,$(ECO_PATCH) $(ECO_START) $(ECO_FLOW_DIR)/start.checked $(FINAL_DEF) $(SYNTH_SDC)))
+$(eval $(call eco_stage,eco_function,eco_function,$(ECO_PATCH) $(ECO_START) $(ECO_FLOW_DIR)/start.checked $(RELEASE_DEF) $(SYNTH_SDC)))
 $(eval $(call eco_stage,eco_shift,eco_shift,$(ECO_FLOW_DIR)/eco_function.odb $(SHIFT_SDC)))
 $(eval $(call eco_stage,eco_route,eco_route,$(ECO_FLOW_DIR)/eco_shift.odb $(SYNTH_SDC)))
 $(eval $(call eco_stage,eco_final,final,$(ECO_FLOW_DIR)/eco_route.odb $(SYNTH_SDC)))
@@ -134,14 +136,21 @@ $(ECO_GDS): $(ECO_FLOW_DIR)/gds.inputs
 # What the ECO changed
 # The released and the ECO's routed DEF, compared cell by cell and net by net (scripts/eco_check.py).
 # eco-check-fails shows the check failing on a copy of the ECO's DEF in which one released cell has moved.
-ECO_CHECK = python3 -B scripts/eco_check.py --start $(FINAL_DEF) --netlist $(FINAL_NETLIST) --scope eco/scope.txt
+ECO_CHECK = python3 -B scripts/eco_check.py --start $(RELEASE_DEF) --netlist $(RELEASE_NETLIST) --scope eco/scope.txt
 ECO_CHANGES = $(ECO_FLOW_DIR)/reports/eco_check.txt
 
 .PHONY: eco-check eco-check-fails
-eco-check: $(ECO_FINAL_DEF) $(FINAL_DEF) $(FINAL_NETLIST)
+eco-check: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 	$(ECO_CHECK) --final $(ECO_FINAL_DEF) --report $(ECO_CHANGES)
 
-eco-check-fails: $(ECO_FINAL_DEF) $(FINAL_DEF) $(FINAL_NETLIST)
+# The list of changed cells alone, for the [frozen] table, whatever the check's verdict on the rerouted nets
+$(ECO_DIR)/changes.txt: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST) scripts/eco_check.py eco/scope.txt
+	@rm -f $@ $@.new
+	-@$(ECO_CHECK) --final $(ECO_FINAL_DEF) --report $@.new > /dev/null
+	@grep -q '^cells_removed ' $@.new || { echo "eco changes: the ECO check wrote no report"; exit 1; }
+	@mv $@.new $@
+
+eco-check-fails: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 	@mkdir -p $(ECO_DIR)/altered
 	python3 -B scripts/eco_check.py --alter-move $(ECO_FINAL_DEF) $(ECO_DIR)/altered/moved.def
 	@$(ECO_CHECK) --final $(ECO_DIR)/altered/moved.def --report $(ECO_DIR)/altered/moved.txt > $(ECO_DIR)/altered/moved.out 2>&1; \
@@ -154,6 +163,7 @@ eco-check-fails: $(ECO_FINAL_DEF) $(FINAL_DEF) $(FINAL_NETLIST)
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
 # targets, scan shift, four-state reset and idle power, and the sign-off command with the ECO's configuration.
 ECO_SIGNOFF_CONFIG = signoff/mcr_eco.toml
+ECO_BENCH_OVERRIDES = TB_RTL_LIST=$(ECO_RTL_LIST) TB_FILES="$(ECO_TB_FILES)"
 ECO_SIGNOFF_OUT = build/signoff/mcr_eco
 ECO_OVERRIDES = VIEW_FLOW_DIR=$(ECO_FLOW_DIR) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
   FINAL_SPEF=$(ECO_FINAL_SPEF) FINAL_GDS=$(ECO_GDS) VIEWS_CHECK_DIR=$(ECO_DIR)/views-check \
@@ -171,7 +181,9 @@ views-commit-eco: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF)
 
 signoff: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)
 	@mkdir -p $(ECO_FLOW_DIR)/reports
+	$(MAKE) --no-print-directory $(ECO_OVERRIDES) $(addprefix $(ECO_FLOW_DIR)/views/,mcr.lef mcr_slow.lib mcr_fast.lib)
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-frozen-check || failed="$$failed eco-frozen-check"; \
 	$(MAKE) --no-print-directory feeds-check $(ECO_OVERRIDES) || failed="$$failed feeds-check"; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in $(ECO_OWN_CHECKS); do \
@@ -183,13 +195,13 @@ signoff: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(EC
 # The [frozen] table of the ECO's configuration, generated from the ECO check and committed with the layout it
 # describes; eco-frozen-check fails when the committed table no longer matches the layout
 ECO_FROZEN = signoff/mcr_eco.frozen.toml
-ECO_FROZEN_COMMAND = python3 -B scripts/eco_frozen.py $(ECO_CHANGES) --start $(FINAL_DEF)
+ECO_FROZEN_COMMAND = python3 -B scripts/eco_frozen.py $(ECO_DIR)/changes.txt --start $(RELEASE_DEF)
 
 .PHONY: eco-frozen eco-frozen-check
-eco-frozen: eco-check
+eco-frozen: $(ECO_DIR)/changes.txt
 	$(ECO_FROZEN_COMMAND) --out $(ECO_FROZEN)
 
-eco-frozen-check: eco-check
+eco-frozen-check: $(ECO_DIR)/changes.txt
 	@$(ECO_FROZEN_COMMAND) --out $(ECO_DIR)/frozen.toml > /dev/null
 	@if cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN); then echo "eco frozen: $(ECO_FROZEN) matches the layout"; \
 	else echo "FAIL eco frozen: $(ECO_FROZEN) differs from the layout's changes (make eco-frozen)"; exit 1; fi

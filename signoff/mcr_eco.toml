@@ -1,4 +1,4 @@
-include = ["signoff/mcr.limits.toml", "signoff/mcr.feeds.toml"]
+include = ["signoff/mcr.limits.toml", "signoff/mcr.feeds.toml", "signoff/mcr_eco.frozen.toml"]
 name = "mcr"
 design = "eco/design.json"
 
