@@ -163,7 +163,7 @@ eco-check-fails: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
 # targets, scan shift, four-state reset and idle power, and the sign-off command with the ECO's configuration.
 ECO_SIGNOFF_CONFIG = signoff/mcr_eco.toml
-ECO_BENCH_OVERRIDES = TB_RTL_LIST=$(ECO_RTL_LIST) TB_FILES="$(ECO_TB_FILES)"
+ECO_BENCH_OVERRIDES = TB_RTL_LIST=$(ECO_RTL_LIST) TB_SOURCE_DIR=$(ECO_SRC)/tb
 ECO_SIGNOFF_OUT = build/signoff/mcr_eco
 ECO_OVERRIDES = VIEW_FLOW_DIR=$(ECO_FLOW_DIR) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
   FINAL_SPEF=$(ECO_FINAL_SPEF) FINAL_GDS=$(ECO_GDS) VIEWS_CHECK_DIR=$(ECO_DIR)/views-check \

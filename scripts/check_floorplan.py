@@ -455,7 +455,7 @@ def check_scan(report, design, masters, settings):
             for component, pin in loads(name):
                 if component in scan_flops and pin == "SI":
                     following.append(component)
-                elif depth < 4 and master(component).startswith(("BUF", "INV", "HB")):
+                elif depth < 16 and master(component).startswith(("BUF", "INV", "HB")):
                     frontier.append((net_of.get((component, "Y")), depth + 1))
         return following, reaches_port
 
@@ -514,25 +514,34 @@ def check_scan(report, design, masters, settings):
                         for domain, values in sorted(lengths.items(), key=lambda item: str(item[0])))
     report.item("scan_chains", faults, "%d chains hold all %d scan flops; %s" % (len(chains), len(scan_flops), summary))
 
-    # scan_en reaches every SE pin through buffers only, none driving more than the fanout setting
+    # scan_en reaches every SE pin through buffers and pairs of inverters only, none driving more than the fanout
+    # setting; an SE pin behind an odd number of inverters takes the inverse and does not count
     tree_faults = []
     reached = set()
-    frontier = [net_of.get(("PIN", "scan_en"))]
+    frontier = [(net_of.get(("PIN", "scan_en")), 0)]
+    visited = set()
     buffers = 0
     while frontier:
-        net_name = frontier.pop()
+        net_name, inverted = frontier.pop()
         if net_name is None:
             tree_faults.append("scan_en drives no net")
             break
+        if (net_name, inverted) in visited:
+            continue
+        visited.add((net_name, inverted))
         net_loads = loads(net_name)
         if len(net_loads) > settings["scan_enable_fanout"]:
             tree_faults.append("net %s of the scan_en tree drives %d pins" % (net_name, len(net_loads)))
         for component, pin in net_loads:
             if component in scan_flops and pin == "SE":
-                reached.add(component)
-            elif master(component).startswith("BUF"):
+                if not inverted:
+                    reached.add(component)
+            elif master(component).startswith(("BUF", "HB")):
                 buffers += 1
-                frontier.append(net_of.get((component, "Y")))
+                frontier.append((net_of.get((component, "Y")), inverted))
+            elif master(component).startswith("INV"):
+                buffers += 1
+                frontier.append((net_of.get((component, "Y")), 1 - inverted))
     if scan_flops - reached:
         tree_faults.append("%d scan flops take SE from elsewhere" % len(scan_flops - reached))
     report.item("scan_enable_tree", tree_faults, "scan_en reaches all %d SE pins through %d buffers"

@@ -4,7 +4,8 @@ TB_DIR := build/tb
 TB_RTL_LIST ?= rtl/mcr.f
 TB_RTL = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(TB_RTL_LIST))
 TB_MODELS = $(filter-out $(TB_RTL),$(wildcard models/*.v))
-TB_FILES = tb/mcr_tb_pkg.sv tb/mcr_upstream.sv tb/mcr_downstream.sv tb/mcr_ahb_master.sv tb/mcr_reference.sv tb/tb_mcr.sv
+TB_SOURCE_DIR ?= tb
+TB_FILES = $(addprefix $(TB_SOURCE_DIR)/,mcr_tb_pkg.sv mcr_upstream.sv mcr_downstream.sv mcr_ahb_master.sv mcr_reference.sv tb_mcr.sv)
 TB_UNIT_FILES = rtl/mcr_flit_address.v tb/tb_flit_address.sv
 
 # One entry per run; the plusargs of each are +test=NAME unless given below
