@@ -4,9 +4,74 @@ Integration notes
 Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
-behaviour itself is in the interface specification. Figures are from layout
-run 16 unless a row says otherwise, and the release run of release 1.0
-(commit 21c1849) repeated every one of them on the same layout.
+behaviour itself is in the interface specification. Figures below the
+section on release 1.1 are from layout run 16 unless a row says otherwise,
+and the release run of release 1.0 (commit 21c1849) repeated every one of
+them on the same layout. Release 1.1 changes them only as that section
+lists.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 9816cf3) changes the bank arbiter so that every read
+that loses its bank is granted within a bound, and it was made as an ECO on
+release 1.0's routed database. For the tile this means the following, from
+sign-off run 18, the frozen check against release 1.0's routed DEF and the
+view check of the new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Outline, pins, pin order, ports
+     - as below
+     - unchanged: the frozen check holds them to release 1.0, and the
+       abstract LEF is byte for byte release 1.0's
+   * - Read service under contention (interface specification)
+     - no bound with three or more readers of a bank
+     - a read that lost is granted within 28 + 2w cycles; at most 28 idle
+       cycles inside a packet on a link when nothing arrives
+   * - Liberty models, change of each arc value against release 1.0
+     -
+     - median 1.1 ps (slow) and 0.7 ps (fast); largest 65 ps (slow) and
+       49 ps (fast) on ``rst_n``, and apart from it 54 ps on the
+       clock-to-output of ``eg1_data[60]`` (slow) and 26 ps (fast)
+   * - Setup slack, functional mode, slow corner
+     - +36.5 ps
+     - +31.3 ps
+   * - Hold slack, fast corner (10 ps kept for the tile)
+     - +10.0 ps
+     - +10.2 ps
+   * - Mean clock arrival at the registers, clk, slow / fast
+     - 265.6 / 176.6 ps
+     - 266.7 / 177.5 ps
+   * - Mean clock arrival at the registers, hclk, slow / fast
+     - 129.6 / 75.7 ps
+     - 129.5 / 75.6 ps
+   * - clk insertion delay and skew, slow / fast (own check)
+     - 292.9 / 194.7 ps, 37.9 / 36.1 ps
+     - 292.9 / 195.3 ps, 34.8 / 36.7 ps
+   * - Power on the busy window (TT), SRAM macros of it
+     - 141.0 mW, 115.0 mW
+     - 142.0 mW, 115.0 mW (estimate)
+   * - Standard-cell idle power against busy (TT)
+     - 4.10%
+     - 4.07%
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 2.04%
+     - 1.48% / 2.04%
+   * - Scan chains
+     - 15 on clk of 561 to 562 flops, 1 on hclk of 54
+     - 15 on clk of 571 to 572 flops, 1 on hclk of 54; the 160 new
+       registers joined the clk chains
+
+The hand-off views of release 1.1 come from ``make views`` into
+``build/eco/flow/views``, with the same names as those of release 1.0, and
+the committed LEF and Liberty models stand in ``eco/views/``. A tile timed
+with release 1.0's models needs the new ones: the arcs moved as listed, and
+the resolved constraint files follow the new clock arrivals.
 
 Outline and pins
 ----------------

@@ -6,50 +6,75 @@ packet once in a shared buffer of 320 cells (10 SRAM banks of 256 x 128),
 and sends a copy to each of up to eight branches named in the head flit,
 each on its own credit-based 144-bit egress link. Configuration and counters
 sit behind an AHB-Lite port on a second, asynchronous clock. The block is
-one flat level, `mcr`, in ASAP7 at 1.0625 GHz. Synthesis gives 51,636
-standard cells and 18 macros (10 banks, 8 descriptor queues), and the routed
-netlist holds 63,002 standard cells, clock tree and repair buffers included
-and taps, fill and decaps left out (both from the release run).
+one flat level, `mcr`, in ASAP7 at 1.0625 GHz. Release 1.1 synthesizes to
+52,054 standard cells and 18 macros (10 banks, 8 descriptor queues), and its
+routed netlist holds 65,323 standard cells, clock tree and repair buffers
+included and taps, fill and decaps left out.
 
-**Release 1.0** is commit 21c1849. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` and then `make views` in a fresh clone beside the
-locked limits with an empty build folder, ended `SIGNOFF PASS` under the
-release bars with the lock, the goals and the record judged. Every own check
-and the view check passed (`runs/release-1.0.rst`), and `signoff/pending` is
-empty, so the block is signed off. The figures below are that run's. The
-RTL is frozen as of commit 76ccd62 (`runs/rtl_freeze.rst`): an RTL change
-needs a reason from a report, a review finding or a failing test, given in
-its commit. The SRAM views are abstract and typical-only, so the figures
-that rest on them (SRAM paths, power, IR drop) are estimates.
+**Release 1.1** is commit 9816cf3. It changes one unit, the bank arbiter, as
+an ECO on the routed database of release 1.0, so that every read that loses
+its bank is granted within a bound. In release 1.0, with three or more
+branches reading one bank, a read that lost could lose again for as long as
+the others kept reading, and a branch that keeps its cells can in the end
+stop the whole ingress. Now the reads that lose together come back as a
+group ahead of all other reads, and a read that lost is granted at the
+latest at its 14th return, within 28 + 2w cycles of its first try, w being
+the writes to that bank meanwhile (interface specification, Service under
+contention; proved by `make arbiter-bound`). On the links a branch leaves at
+most 28 idle cycles inside a packet when nothing arrives, whatever the other
+branches read. The RTL change is `eco/rtl.patch` and its testbench change
+`eco/tb.patch`, both applied by make to a copy. The ECO stages
+(`flow/eco_*.tcl`) start from release 1.0's database, rebuilt by make and
+checked by the hash of its DEF. They add 4,624 cells and remove 2,303, all
+of the latter in the fan-in of the changed arbiter endpoints, and no
+released cell moves or changes size. Ports, pins, pin order and outline are
+unchanged, and the LEF is byte for byte that of release 1.0. The figures
+below are from the sign-off run of this commit (run 18) unless a row says
+otherwise. The SRAM views are abstract and typical-only, so the figures that
+rest on them (SRAM paths, power, IR drop) are estimates.
 
-**Open.** With three or more branches reading one bank, the bank arbiter
-gives no bound on how long a read that lost may wait (interface
-specification, Service under contention; `tb/README.rst`, Known weaknesses).
-The bench has never seen a branch stall for 1,000 cycles, but the RTL
-promises no bound there.
+**Open.**
+- The ECO's own target that only the patch's nets and their neighbours are
+  rerouted is missed. Routing the new and touched nets with every released
+  wire in place did not close (runs/eco_trials.rst), so the ECO routes the
+  whole block again on the frozen placement. The sign-off command counts
+  35,083 nets rerouted, and the ECO check finds 907 of them farther than
+  10 um from any cell of the patch (`make eco-check`).
+- The floorplan check fails on the routed database of both releases: repair
+  drives 33 scan-enable pins from one inverter pair, above the 24 that the
+  stitched scan-enable tree keeps. The timer's slew and load limits pass.
+  The check had not looked behind inverters before this release.
+- The release run of 1.1 is recorded in `runs/release-1.1.rst` with what it
+  reached.
 
-![Routed layout of release 1.0 (the layout of runs 15 and 16)](runs/run16_final.png)
+Release 1.0 (commit 21c1849, `runs/release-1.0.rst`) stays buildable:
+`make signoff-1.0` and `make views-1.0`.
+
+![Routed layout of release 1.1](runs/run18_final.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed, extracted | 941 ps | setup slack +36.5 ps | release run |
-| Hold, both modes, slow and fast corners | met | worst +10.0 ps (fast corner) | release run |
-| Core-clock insertion delay | at most 350 ps | 292.9 ps to the latest pin (194.7 ps at the fast corner) | own script, release run |
-| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 37.9 ps | own script, release run |
-| Hold buffers | under 10% of cell area | 3.77% | own script, release run |
-| SLVT share | at most 28% of cells | 3.77% | own script, release run |
-| Standard-cell idle power | at most 15% of full load | 4.10% (1.083 of 26.422 mW, TT) | own script, release run |
-| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | release run |
-| DRC, LVS | clean | clean (the kit has no antenna rules) | release run |
-| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, release run |
-| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, release run |
-| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, release run |
-| Outline | 3:2, 48% starting utilization, die at most 49,100 um2 | die 270.972 x 180.630 um (1.500, 48,946 um2), core 266.652 x 176.310 um, 48.1% | release run |
-| Cells | about 50,000 | 51,636 standard cells and 18 macros after synthesis | release run (bank count in `runs/bank_count.rst`) |
-| Coverage | 90% of lines and branches | 100% and 97.6% | release run |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | release run |
+| Core clock, slow corner, routed, extracted | 941 ps | setup slack +31.3 ps (release 1.0: +36.5) | run 18 |
+| Hold, both modes, slow and fast corners | met, 10 ps kept for the tile | worst +10.2 ps (fast corner) | run 18 |
+| Core-clock insertion delay | at most 350 ps | 292.9 ps to the latest pin (195.3 ps at the fast corner) | own script, run 18 |
+| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 34.8 ps (36.7 ps at the fast corner) | own script, run 18 |
+| Hold buffers | under 10% of cell area | 3.88% | own script, run 18 |
+| SLVT share | at most 28% of cells | 7.14% | own script, run 18 |
+| Standard-cell idle power | at most 15% of full load | 4.07% (1.117 of 27.449 mW, TT) | own script, run 18 |
+| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | run 18 |
+| DRC, LVS | clean | clean (the kit has no antenna rules) | run 18 |
+| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, run 18 |
+| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, run 18 |
+| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, run 18 |
+| Wait of a read that lost its bank | a bound for up to eight readers with writes | granted by its 14th return, within 28 + 2w cycles; 13 returns disproved | `make arbiter-bound` |
+| Idle cycles on a link inside a packet, nothing arriving | at most 28 (interface) | 14 at most seen with eight readers of one bank | bench `write_vs_read` |
+| Outline | 3:2, 48% starting utilization, die at most 49,100 um2 | die 270.972 x 180.630 um (1.500, 48,946 um2), core 266.652 x 176.310 um, 48.1% | run 18 |
+| Cells | about 50,000 | 52,054 standard cells and 18 macros after synthesis | run 18 |
+| Coverage | 90% of lines and branches | 100% and 97.6% | run 18 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run 18 |
+| ECO against release 1.0 | released cells neither moved nor resized; only the patch's nets and neighbours rerouted | 0 moved, 0 resized, 2,303 removed, 4,624 added; 35,083 nets rerouted (missed) | run 18, `make eco-check` |
 
 The IR-drop figure assumes the tile's bump plan of `doc/integration.rst`
 (Power grid and IR drop): a 16 um pad on a 43.2 um lattice per net, feeding the M9 pins
@@ -65,36 +90,47 @@ It checks that the tools are installed and runs `make ci`: the sign-off
 command's lock, design, bench, coverage and mutant checks, the bank-map
 bench, the layout flow through detailed placement with its floorplan and
 stage checks, the equivalence proof of the placed netlist against the RTL,
-and the early sign-off of constraints and taps on the placed design. It
-took about 12 minutes. `make` alone synthesizes, proves equivalence and runs
-the early sign-off.
+the early sign-off of constraints and taps on the placed design, and for
+release 1.1 the same function checks with `signoff/mcr_eco.toml` on the
+patched RTL, the directed case of three readers on both releases and the
+arbiter proof (`make ci-eco`). It took about 14 minutes. `make` alone
+synthesizes, proves equivalence and runs the early sign-off.
 
 The whole sign-off runs outside CI:
 
-    make signoff                          # the sign-off command and every own check
+    make signoff                          # release 1.1: the sign-off command and every own check
     make signoff SIGNOFF_FLAGS=--release  # the same under the release bars
-    make views                            # the hand-off views and their check, again
+    make views                            # the hand-off views of release 1.1 and their check, again
 
-`make signoff` builds from a clean checkout to GDS (about eight minutes of
-layout on eight cores), checks the IR feed points, runs the whole sign-off
-command, writes and checks the hand-off views (GDS, LEF, Liberty and SPEF per
-corner, netlist, and each mode's constraints resolved per corner;
-`doc/integration.rst`, Hand-off views) and runs the own checks (clock
-insertion and skew at both corners, hold-buffer and SLVT shares, floorplan
-and scan targets, scan shift, four-state reset, idle power). It took 36
-minutes for the release run. The sign-off command compares the locked limits when the
-project's folder has them beside it, and `runs/signoff.csv` holds the
-figures that each run is compared with (`SIGNOFF_FLAGS=--record` renews
-them). The view check reads the sign-off report, so `make views` alone needs
-a `make signoff` before it. The committed abstract and timing models in
-`views/` must equal the ones the build writes; `make views-commit` refreshes
-them after a change that moves them.
+`make signoff` builds release 1.0 from a clean checkout to its routed
+database, checks that its DEF is release 1.0's (`eco/release-1.0.sha256`),
+synthesizes the patched copy of the RTL, runs the ECO stages to the ECO's
+GDS, checks the IR feed points and the committed [frozen] table, runs the
+whole sign-off command with `signoff/mcr_eco.toml`, writes and checks the
+hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, and each
+mode's constraints resolved per corner; `doc/integration.rst`, Hand-off
+views) and runs the own checks (the ECO check, clock insertion and skew at
+both corners, hold-buffer and SLVT shares, floorplan and scan targets, scan
+shift, four-state reset, idle power). The sign-off command compares the
+locked limits when the project's folder has them beside it, and
+`runs/signoff.csv` holds the figures that each run is compared with
+(`SIGNOFF_FLAGS=--record` renews them; since commit 9816cf3 they are release
+1.1's, and release 1.0's stand in `runs/release-1.0.rst`). The view check
+reads the sign-off report, so `make views` alone needs a `make signoff`
+before it. The committed abstract and timing models in `eco/views/` must
+equal the ones the build writes; `make views-commit-eco` refreshes them, and
+`make eco-frozen` the [frozen] table (`signoff/mcr_eco.frozen.toml`), after
+a change that moves them. Release 1.0 keeps `make signoff-1.0`,
+`make views-1.0` and `views/`.
 
 Other targets: `make scan-shift` and `make reset-x` flush every scan chain
 and check the control outputs after a four-state reset on the placed
 netlist. `make bench-mutant MUTANT=N`, `make bench-lockstep MUTANT=N` and
 `make arbiter-bound` repeat the mutant cases and the arbiter proof of
-`tb/README.rst`. `make model` runs the protocol models (Debian package
+`tb/README.rst`. `make bench-eco`, `make bench-case`, `make bench-case-fails`
+and `make bench-eco-mutants` run release 1.1's bench, its directed case on
+both releases and the mutants of the changed arbiter. `make eco_function`
+to `make eco_final` run the ECO stages one by one. `make model` runs the protocol models (Debian package
 `rumur`).
 
 The project needs the installed sign-off command `signoff`: only its
@@ -109,14 +145,16 @@ which may be a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | Verilog of the block, one module per file, file list `rtl/mcr.f` |
+| `rtl/` | Verilog of release 1.0, one module per file, file list `rtl/mcr.f` |
+| `eco/` | release 1.1: the RTL and testbench patches, the ECO's make include, scope, start hash and committed views |
 | `models/` | our own simulation models of the two macros and the clock gate cell |
 | `tb/` | testbench, reference model and bank-map bench (`tb/README.rst`) |
+| `tests/` | gate-level checks, the arbiter proof, mutant copies and the directed case (`tests/cases/`) |
 | `model/` | protocol models in Murphi |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | layout scripts, one per stage, and their settings |
+| `flow/` | layout scripts, one per stage, and their settings; `eco_*.tcl` are the ECO stages |
 | `tools/` | everything that names a tool: synthesis script, make include, equivalence jobs |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/` | own checks (floorplan and scan targets) |
+| `scripts/` | own checks (floorplan and scan targets, views), and the ECO's patch, check and [frozen] table |
 | `doc/` | specification, interface, protocol models, design review |
 | `runs/` | run table, run records and layout pictures |
