@@ -11,7 +11,13 @@ one flat level, `mcr`, in ASAP7 at 1.0625 GHz. Release 1.1 synthesizes to
 routed netlist holds 65,323 standard cells, clock tree and repair buffers
 included and taps, fill and decaps left out.
 
-**Release 1.1** is commit 9816cf3. It changes one unit, the bank arbiter, as
+**Release 1.1** is commit 9816cf3. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` and then `make views` in a fresh clone beside the
+locked limits with an empty build folder and an empty HOME, ended `SIGNOFF
+PASS` under the release bars with the lock, the goals, the frozen check and
+the record judged, and the view check passed (`runs/release-1.1.rst`). Two
+own checks failed there, as listed under Open, and stand in
+`signoff/pending`. It changes one unit, the bank arbiter, as
 an ECO on the routed database of release 1.0, so that every read that loses
 its bank is granted within a bound. In release 1.0, with three or more
 branches reading one bank, a read that lost could lose again for as long as
@@ -29,8 +35,8 @@ checked by the hash of its DEF. They add 4,624 cells and remove 2,303, all
 of the latter in the fan-in of the changed arbiter endpoints, and no
 released cell moves or changes size. Ports, pins, pin order and outline are
 unchanged, and the LEF is byte for byte that of release 1.0. The figures
-below are from the sign-off run of this commit (run 18) unless a row says
-otherwise. The SRAM views are abstract and typical-only, so the figures that
+below are from run 18, the sign-off run that recorded them, and the release
+run repeated every one on the same final DEF. The SRAM views are abstract and typical-only, so the figures that
 rest on them (SRAM paths, power, IR drop) are estimates.
 
 **Open.**
@@ -44,8 +50,8 @@ rest on them (SRAM paths, power, IR drop) are estimates.
   drives 33 scan-enable pins from one inverter pair, above the 24 that the
   stitched scan-enable tree keeps. The timer's slew and load limits pass.
   The check had not looked behind inverters before this release.
-- The release run of 1.1 is recorded in `runs/release-1.1.rst` with what it
-  reached.
+- The start bound of 12 packet starts is unchanged, although the RTL reaches
+  6 at most in the bench.
 
 Release 1.0 (commit 21c1849, `runs/release-1.0.rst`) stays buildable:
 `make signoff-1.0` and `make views-1.0`.
