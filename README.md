@@ -54,7 +54,9 @@ rest on them (SRAM paths, power, IR drop) are estimates.
   6 at most in the bench.
 
 Release 1.0 (commit 21c1849, `runs/release-1.0.rst`) stays buildable:
-`make signoff-1.0` and `make views-1.0`.
+`make signoff-1.0` and `make views-1.0`. Its RTL in `rtl/` is frozen as of
+commit 76ccd62 (`runs/rtl_freeze.rst`), so release 1.1's change stands as a
+patch, whose reason is release 1.0's open weakness above.
 
 ![Routed layout of release 1.1](runs/run18_final.png)
 
