@@ -72,8 +72,9 @@ $(ECO_PATCH): $(ECO_DIR)/patch/inputs.sha256
 
 # The ECO stages
 # Layout runs on the released database, each from the checkpoint before it: the patch, placement of the new cells,
-# scan and clock joins and functional repair (eco_function); hold in the shift mode (eco_shift); routing
-# (eco_route); fill, checks and the final database, DEF, netlist and parasitics in build/eco/flow (eco_final).
+# scan and clock joins and functional repair (eco_function); hold in the shift mode (eco_shift); routing of the
+# patch and its neighbours (eco_route); slew and load repair on extracted parasitics (eco_repair); fill, checks
+# and the final database, DEF, netlist and parasitics in build/eco/flow (eco_final).
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_ENVIRONMENT = FLOW_BUILD=$(abspath $(ECO_FLOW_DIR)) FLOW_SDC=$(abspath $(SYNTH_SDC)) FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) \
   ECO_START=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_PATCH))
@@ -83,12 +84,13 @@ ECO_FINAL_NETLIST = $(ECO_FLOW_DIR)/final.v
 ECO_FINAL_SPEF = $(ECO_FLOW_DIR)/final.spef
 ECO_GDS = $(ECO_FLOW_DIR)/mcr.gds
 
-.PHONY: eco eco-flow eco-gds eco_function eco_shift eco_route eco_final
+.PHONY: eco eco-flow eco-gds eco_function eco_shift eco_route eco_repair eco_final
 eco: eco-gds
 eco-flow: $(ECO_FLOW_DIR)/final.odb
 eco_function: $(ECO_FLOW_DIR)/eco_function.odb
 eco_shift: $(ECO_FLOW_DIR)/eco_shift.odb
 eco_route: $(ECO_FLOW_DIR)/eco_route.odb
+eco_repair: $(ECO_FLOW_DIR)/eco_repair.odb
 eco_final: $(ECO_FLOW_DIR)/final.odb
 
 # $(call eco_stage,STAGE,OUTPUT,INPUTS)
@@ -104,7 +106,7 @@ $(ECO_FLOW_DIR)/$(2).odb: $(ECO_FLOW_DIR)/$(1).inputs
 	@start=$$$$(date +%s); \
 	$(ECO_ENVIRONMENT) taskset -c $(FLOW_CPUS) $$(LAYOUT_RUN) flow/$(1).tcl > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1; status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
-	grep -h -E '^(FLOW-FAIL|eco|scan|timing|placement|routing|antenna|electrical)' $(ECO_FLOW_DIR)/logs/$(1).log; \
+	grep -h -E '^(FLOW-FAIL|eco|scan|timing|placement|routing|antenna|electrical|repair|patch)' $(ECO_FLOW_DIR)/logs/$(1).log; \
 	echo "$(1) $$$$seconds s" > $(ECO_FLOW_DIR)/reports/$(1).time; \
 	if [ $$$$status -ne 0 ] || [ ! -s $$@ ]; then \
 	  tail -30 $(ECO_FLOW_DIR)/logs/$(1).log; echo "$(1): failed after $$$$seconds s"; rm -f $$@; exit 1; fi; \
@@ -117,8 +119,9 @@ $(ECO_FLOW_DIR)/start.checked: $(RELEASE_DEF) eco/release-1.0.sha256
 
 $(eval $(call eco_stage,eco_function,eco_function,$(ECO_PATCH) $(ECO_START) $(ECO_FLOW_DIR)/start.checked $(RELEASE_DEF) $(SYNTH_SDC)))
 $(eval $(call eco_stage,eco_shift,eco_shift,$(ECO_FLOW_DIR)/eco_function.odb $(SHIFT_SDC)))
-$(eval $(call eco_stage,eco_route,eco_route,$(ECO_FLOW_DIR)/eco_shift.odb $(SYNTH_SDC)))
-$(eval $(call eco_stage,eco_final,final,$(ECO_FLOW_DIR)/eco_route.odb $(SYNTH_SDC)))
+$(eval $(call eco_stage,eco_route,eco_route,$(ECO_FLOW_DIR)/eco_shift.odb $(SYNTH_SDC) tools/route_options.tcl flow/eco_near.tcl))
+$(eval $(call eco_stage,eco_repair,eco_repair,$(ECO_FLOW_DIR)/eco_route.odb $(SYNTH_SDC) tools/route_options.tcl flow/eco_near.tcl))
+$(eval $(call eco_stage,eco_final,final,$(ECO_FLOW_DIR)/eco_repair.odb $(SYNTH_SDC)))
 
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF): $(ECO_FLOW_DIR)/final.odb
 	@test -s $@
@@ -135,7 +138,8 @@ $(ECO_GDS): $(ECO_FLOW_DIR)/gds.inputs
 
 # What the ECO changed
 # The released and the ECO's routed DEF, compared cell by cell and net by net (scripts/eco_check.py).
-# eco-check-fails shows the check failing on a copy of the ECO's DEF in which one released cell has moved.
+# eco-check-fails shows the check failing on copies of the ECO's DEF in which one released cell has moved, and in
+# which one wire has moved of a released net over 20 um from the patch.
 ECO_CHECK = python3 -B scripts/eco_check.py --start $(RELEASE_DEF) --netlist $(RELEASE_NETLIST) --scope eco/scope.txt
 ECO_CHANGES = $(ECO_FLOW_DIR)/reports/eco_check.txt
 
@@ -158,6 +162,12 @@ eco-check-fails: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL moved' $(ECO_DIR)/altered/moved.out; then \
 	    echo "eco-check-fails: the check did not fail on moved.def (exit $$status)"; exit 1; fi; \
 	  echo "eco-check-fails: the check fails on moved.def, as it must"
+	python3 -B scripts/eco_check.py --alter-reroute $(RELEASE_DEF) $(ECO_FINAL_DEF) $(ECO_DIR)/altered/rerouted.def
+	@$(ECO_CHECK) --final $(ECO_DIR)/altered/rerouted.def --report $(ECO_DIR)/altered/rerouted.txt > $(ECO_DIR)/altered/rerouted.out 2>&1; \
+	  status=$$?; grep -E '^FAIL' $(ECO_DIR)/altered/rerouted.out; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL rerouted' $(ECO_DIR)/altered/rerouted.out; then \
+	    echo "eco-check-fails: the check did not fail on rerouted.def (exit $$status)"; exit 1; fi; \
+	  echo "eco-check-fails: the check fails on rerouted.def, as it must"
 
 # Views and sign-off of the current release
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan

@@ -1,6 +1,6 @@
 # Fill, checks and the final database of the release 1.1 ECO
 source [file join [file dirname [info script]] eco_common.tcl]
-open_eco_stage eco_route
+open_eco_stage eco_repair
 set released [read_released]
 
 # Fill and checks

@@ -642,6 +642,18 @@ dict for {index members} $chains {
 close $report
 puts [format "scan: %d new registers stitched, the longest link %.1f um from its neighbour" [dict size $joined] [microns $longest_link]]
 
+# The nets whose pins the patch changed, for the routing stage, which takes their wires off
+set channel [open $build_dir/touched_nets.txt w]
+set touched_count 0
+foreach name [lsort [dict keys $touched]] {
+    if {[[block] findNet $name] ne "NULL"} {
+        puts $channel $name
+        incr touched_count
+    }
+}
+close $channel
+puts "eco: $touched_count nets with pins that the patch changed"
+
 global_connect
 global_route -end_incremental
 

@@ -74,9 +74,48 @@ def alter_move(source, target):
     sys.exit('eco_check: no placed cell to move in %s' % source)
 
 
+def patch_places(start, final):
+    """Places of the cells that the ECO added, resized or removed, with the three sets."""
+    kept = {name for name, (master, _) in start.items() if not FILL.match(master)}
+    added = {name for name, (master, _) in final.items() if name not in start and not FILL.match(master)}
+    removed = {name for name in kept if name not in final}
+    resized = {name for name in kept if name in final and final[name][0] != start[name][0]}
+    places = [tuple(int(value) for value in final[name][1][:2]) for name in added | resized if final[name][1]]
+    places += [tuple(int(value) for value in start[name][1][:2]) for name in removed if start[name][1]]
+    return places, kept, added, removed, resized
+
+
+def alter_reroute(start_path, source, target):
+    """A copy of the ECO's DEF in which one wire moves of a released net that lies over 20 um from the patch."""
+    units, start, start_nets = read_def(start_path)
+    text = open(source).read()
+    _, final, final_nets = read_def(source)
+    places, _, _, _, _ = patch_places(start, final)
+    far = 20 * units
+    for name, (pins, wiring, box) in final_nets.items():
+        before = start_nets.get(name)
+        if box is None or before is None or before[1] != wiring or name.startswith('eco_'):
+            continue
+        x0, y0, x1, y1 = box
+        if any(x0 - far <= x <= x1 + far and y0 - far <= y <= y1 + far for x, y in places):
+            continue
+        if not re.match(r'^_\d+_$', name):
+            continue
+        match = re.search(r'^\s*-\s+%s\s[^;]*?\+ ROUTED \w+ \(\s*(-?\d+)\s+(-?\d+)' % name, text, re.M)
+        if not match:
+            continue
+        altered = text[:match.start(1)] + str(int(match.group(1)) + 54) + text[match.end(1):]
+        open(target, 'w').write(altered)
+        print('altered: the first wire of %s moved one site east' % name)
+        return 0
+    sys.exit('eco_check: no released net far from the patch in %s' % source)
+
+
 def main():
     if len(sys.argv) == 4 and sys.argv[1] == '--alter-move':
         return alter_move(sys.argv[2], sys.argv[3])
+    if len(sys.argv) == 5 and sys.argv[1] == '--alter-reroute':
+        return alter_reroute(sys.argv[2], sys.argv[3], sys.argv[4])
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--start', required=True, help='released routed DEF')
     parser.add_argument('--final', required=True, help="the ECO's final DEF")
@@ -116,10 +155,7 @@ def main():
                         stack.append(driver_net)
     cone = {unescape(name) for name in cone}
 
-    kept = {name for name, (master, _) in start.items() if not FILL.match(master)}
-    added = {name for name, (master, _) in final.items() if name not in start and not FILL.match(master)}
-    removed = {name for name in kept if name not in final}
-    resized = {name for name in kept if name in final and final[name][0] != start[name][0]}
+    places, kept, added, removed, resized = patch_places(start, final)
     moved = {name for name in kept if name in final and final[name][1] != start[name][1]}
 
     faults = []
@@ -137,8 +173,6 @@ def main():
 
     # Rerouted nets: a changed pin list or changed wiring
     patch_cells = added | removed | resized
-    places = [tuple(int(value) for value in final[name][1][:2]) for name in added | resized if final[name][1]]
-    places += [tuple(int(value) for value in start[name][1][:2]) for name in removed if start[name][1]]
     reach = arguments.reach * units
     grid = {}
     cell = max(1, int(reach))

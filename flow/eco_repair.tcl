@@ -1,0 +1,114 @@
+# Repair of the release 1.1 ECO on its routed database: slew and load on extracted parasitics
+# Routing took a few released neighbours in the arbiter band round the wires that it had to leave in place, and
+# their slew broke the limit (runs/eco_trials.rst, trials 16 to 23). Each net that breaks a slew or load limit
+# gets a buffer right after its driver, which then drives only that buffer, while the buffer drives the long
+# wire. Released cells stay as they are and where they are; the released nets farther than eco_repair_reach
+# from the patch keep their wires and give way last, so that only the patch and its neighbours are routed again.
+source [file join [file dirname [info script]] eco_common.tcl]
+source $repo_dir/tools/route_options.tcl
+source [file join [file dirname [info script]] eco_near.tcl]
+open_eco_stage eco_route
+set released [read_released]
+
+set eco_repair_reach 8.5
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc read_extracted {stage} {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $::build_dir/$stage.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build_dir/$stage.spef
+    }
+    set ::clock_tree_built 1
+    read_constraints
+}
+
+# Pins past a slew or load limit at either corner, and the nets that they sit on
+proc limit_nets {report} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set nets [dict create]
+    foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $text] {
+        set parts [split $pin /]
+        set inst [[block] findInst [join [lrange $parts 0 end-1] /]]
+        if {$inst eq "NULL"} {
+            flow_fail "no cell for the pin $pin in $report"
+        }
+        set net [[$inst findITerm [lindex $parts end]] getNet]
+        dict set nets [$net getName] $net
+    }
+    if {[regexp -all -line {VIOLATED} $text] > 0 && [dict size $nets] == 0} {
+        flow_fail "violations in $report that name no pin"
+    }
+    return [dict values $nets]
+}
+
+read_extracted eco_repair_before
+report_corner_summary eco_repair "extracted parasitics, before repair"
+set nets [limit_nets $build_dir/reports/eco_repair.before.rpt]
+puts "repair: [llength $nets] nets break a slew or load limit"
+
+set buffers {}
+set changed {}
+foreach net $nets {
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+        flow_fail "[$net getName] has no driver"
+    }
+    lassign [center [$driver getInst]] x y
+    set buffer [insert_buffer -buffer_cell $buffer_master -net [get_nets [$net getName]] \
+        -location [list [microns $x] [microns $y]] -buffer_name eco_slew_buf]
+    set inst [[block] findInst [get_full_name $buffer]]
+    lappend buffers $inst
+    lappend changed $net [[$inst findITerm Y] getNet]
+    puts "repair: [$net getName] of [[$driver getInst] getName] gets [$inst getName]"
+}
+
+# Legal places for the buffers, every released cell held
+hold_released 1
+detailed_placement
+hold_released 0
+check_released_places "repair"
+
+# Routing: the split nets lose their wires; every other net keeps its own, and those far from the patch and the
+# new buffers give way last
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set places [patch_places $released]
+make_squares $places
+set kept [far_nets $released $eco_repair_reach]
+puts "repair: [llength $kept] released nets farther than $eco_repair_reach um from the patch keep their wires and give way last"
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build_dir/reports/eco_repair.drc.rpt {*}[kept_wires_options $kept] \
+    -droute_time_limit $route_time_limit -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+check_routing eco_repair
+set antennas [check_antennas -report_file $build_dir/reports/eco_repair.antenna.rpt]
+puts "antenna: $antennas violations on the routed wires"
+if {$antennas > 0} {
+    flow_fail "$antennas antenna violations on the routed wires"
+}
+
+# The database is saved before the check, since extraction drops the router's patches
+save_stage eco_repair
+read_extracted eco_repair_after
+report_corner_summary eco_repair "extracted parasitics, after repair"
+set left [limit_nets $build_dir/reports/eco_repair.after.rpt]
+puts "repair: [llength $left] nets still break a slew or load limit"
+if {[llength $left] > 0} {
+    flow_fail "[llength $left] nets break a slew or load limit after repair, listed in eco_repair.after.rpt"
+}
