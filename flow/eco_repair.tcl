@@ -1,4 +1,4 @@
-# Repair of the release 1.1 ECO on its routed database: slew and load on extracted parasitics
+# Repair of the release 1.1 ECO on its routed database: slew, load and hold on extracted parasitics
 # Routing took a few released neighbours in the arbiter band round the wires that it had to leave in place, and
 # their slew broke the limit (runs/eco_trials.rst, trials 16 to 23). Each net that breaks a slew or load limit
 # gets a buffer right after its driver, which then drives only that buffer, while the buffer drives the long
@@ -76,6 +76,35 @@ foreach net $nets {
     puts "repair: [$net getName] of [[$driver getInst] getName] gets [$inst getName]"
 }
 
+# Hold kept for the tile
+# The block keeps 10 ps of hold at the fast corner for the tile (integration notes). The ECO's wires and clock
+# leaves moved released scan links by fractions of a ps, and sign-off's extraction reads up to 0.43 ps less
+# than the flow's on them (run 20: 9.97 ps at u_ingress.new_data[78] SI against 10.19 ps here). Each endpoint
+# under the margin and eco_hold_allowance at the fast corner gets a buffer in front of its pin.
+set eco_hold_allowance 1.0
+set hold_target [expr {$hold_margin + $eco_hold_allowance}]
+set padded 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set parts [split $name /]
+    set inst [[block] findInst [join [lrange $parts 0 end-1] /]]
+    if {[llength $parts] < 2 || $inst eq "NULL"} {
+        flow_fail "hold below $hold_target ps at $name, which is no cell's pin"
+    }
+    lassign [center $inst] x y
+    set buffer [insert_buffer -buffer_cell $port_hold_buffer -load_pins [get_pins $name] \
+        -location [list [microns $x] [microns $y]] -buffer_name hold_eco_]
+    set new [[block] findInst [get_full_name $buffer]]
+    lappend buffers $new
+    set net [[$new findITerm A] getNet]
+    lappend changed $net [[$new findITerm Y] getNet]
+    puts [format "repair: hold %.2f ps at %s gets %s" [get_property $path slack] $name [$new getName]]
+    incr padded
+}
+puts "repair: $padded endpoints under $hold_target ps of hold at the fast corner padded"
+
 # Legal places for the buffers, every released cell held
 hold_released 1
 detailed_placement
@@ -111,4 +140,8 @@ set left [limit_nets $build_dir/reports/eco_repair.after.rpt]
 puts "repair: [llength $left] nets still break a slew or load limit"
 if {[llength $left] > 0} {
     flow_fail "[llength $left] nets break a slew or load limit after repair, listed in eco_repair.after.rpt"
+}
+set hold_after [worst_slack -min -corner fast]
+if {$hold_after < $hold_margin} {
+    flow_fail [format "hold %.2f ps at the fast corner after repair, under the %s ps kept for the tile" $hold_after $hold_margin]
 }
