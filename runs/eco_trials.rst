@@ -240,6 +240,12 @@ the stages by hand on copies of the databases.
      - Taken as the ECO's repair stage (``flow/eco_repair.tcl``), after
        the routing of trial 16 (``flow/eco_route.tcl``).
 
+The sign-off of trials 16 and 23 together (run 20, ``runs/run20.rst``)
+passed, but read 9.97 ps of hold at the fast corner on a released scan link,
+under the 10 ps that the block keeps for the tile; the repair stage since
+pads every endpoint under 11 ps there (15 scan inputs), and run 21 signed
+that layout off.
+
 The released placement stands in every trial: no released cell moved in
 trials 6 to 8, and the removed cells all lie in the released fan-in cones of
 the endpoints that the change names (``make eco-check``).
