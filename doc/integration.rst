@@ -13,10 +13,10 @@ lists.
 Release 1.1
 -----------
 
-Release 1.1 (commit 9816cf3) changes the bank arbiter so that every read
+Release 1.1 (commit b873ddc) changes the bank arbiter so that every read
 that loses its bank is granted within a bound, and it was made as an ECO on
 release 1.0's routed database. For the tile this means the following, from
-sign-off run 18, the frozen check against release 1.0's routed DEF and the
+sign-off run 21, the frozen check against release 1.0's routed DEF and the
 view check of the new views.
 
 .. list-table::
@@ -33,32 +33,32 @@ view check of the new views.
      - no bound with three or more readers of a bank
      - a read that lost is granted within 28 + 2w cycles; at most 28 idle
        cycles inside a packet on a link when nothing arrives
-   * - Liberty models, change of each arc value against release 1.0
+   * - Liberty models
      -
-     - median 1.1 ps (slow) and 0.7 ps (fast); largest 65 ps (slow) and
-       49 ps (fast) on ``rst_n``, and apart from it 54 ps on the
-       clock-to-output of ``eg1_data[60]`` (slow) and 26 ps (fast)
+     - written again from the release 1.1 layout; the view check holds each
+       against the block's own timing, as for release 1.0. How far each arc
+       moved against release 1.0 was not measured for this layout
    * - Setup slack, functional mode, slow corner
      - +36.5 ps
-     - +31.3 ps
+     - +36.5 ps
    * - Hold slack, fast corner (10 ps kept for the tile)
      - +10.0 ps
-     - +10.2 ps
+     - +10.4 ps; 15 released scan links carry a hold pad of the ECO
    * - Mean clock arrival at the registers, clk, slow / fast
      - 265.6 / 176.6 ps
-     - 266.7 / 177.5 ps
+     - 267.4 / 178.0 ps
    * - Mean clock arrival at the registers, hclk, slow / fast
      - 129.6 / 75.7 ps
-     - 129.5 / 75.6 ps
+     - 129.5 / 75.7 ps
    * - clk insertion delay and skew, slow / fast (own check)
      - 292.9 / 194.7 ps, 37.9 / 36.1 ps
-     - 292.9 / 195.3 ps, 34.8 / 36.7 ps
+     - 293.1 / 195.8 ps, 34.7 / 37.2 ps
    * - Power on the busy window (TT), SRAM macros of it
      - 141.0 mW, 115.0 mW
-     - 142.0 mW, 115.0 mW (estimate)
+     - 141.9 mW, 115.0 mW (estimate)
    * - Standard-cell idle power against busy (TT)
      - 4.10%
-     - 4.07%
+     - 4.10%
    * - Static IR drop, VDD / VSS
      - 1.48% / 2.04%
      - 1.48% / 2.04%
@@ -70,8 +70,9 @@ view check of the new views.
 The hand-off views of release 1.1 come from ``make views`` into
 ``build/eco/flow/views``, with the same names as those of release 1.0, and
 the committed LEF and Liberty models stand in ``eco/views/``. A tile timed
-with release 1.0's models needs the new ones: the arcs moved as listed, and
-the resolved constraint files follow the new clock arrivals.
+with release 1.0's models needs the new ones, which hold the new arbiter's
+timing and the new wiring, and the resolved constraint files follow the new
+clock arrivals.
 
 Outline and pins
 ----------------

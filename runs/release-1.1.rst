@@ -1,58 +1,61 @@
 Release 1.1: the bank arbiter ECO, release sign-off
 ===================================================
 
-Release 1.1 of ``mcr`` is commit 9816cf3. A fresh clone of that commit, placed beside the project's own
+Release 1.1 of ``mcr`` is commit b873ddc. A fresh clone of that commit, placed beside the project's own
 folder so that the locked limits were found, with an empty build folder and an empty ``HOME`` (a shell
 started with only ``PATH`` set), ran::
 
     make signoff SIGNOFF_FLAGS=--release
     make views
 
-The first took 23.6 minutes on eight cores (1,414 s). It rebuilt release 1.0's routed database, whose DEF
-had release 1.0's hash, synthesized the patched RTL, ran the ECO stages to the ECO's GDS, checked the IR feed
-points and the committed [frozen] table, ran the whole sign-off command under the release bars with
-``signoff/mcr_eco.toml``, and then every own check. The command ended ``SIGNOFF PASS mcr: 31 passed``, with
-``release: true`` and the lock, goals, frozen and record judged against the figures that run 18 recorded;
-antenna, levels and faults had nothing to judge. The final DEF is that of run 18. Of the own checks, two
-failed, as in run 18: the ECO check's target on rerouted nets and the floorplan check's scan enable fanout,
-so ``make signoff`` exited 2 (``signoff: failed: eco-check flow-check``). Every other own check passed.
-``make views`` then rebuilt nothing and repeated the view check in 39 seconds, which passed, and the built
+This is run 22. The first took 30.2 minutes on eight cores (1,812 s). It rebuilt release 1.0's routed
+database, whose DEF had release 1.0's hash, synthesized the patched RTL, ran the ECO stages to the ECO's GDS
+(the routing stage 410 s), checked the IR feed points and the committed [frozen] table, ran the whole
+sign-off command under the release bars with ``signoff/mcr_eco.toml``, and then every own check. The
+command ended ``SIGNOFF PASS mcr: 31 passed``, with ``release: true`` and the lock, goals, frozen and record
+judged against the figures that run 21 recorded; antenna, levels and faults had nothing to judge. The final
+DEF is byte for byte that of run 21. Of the own checks, one failed, as in run 21: the floorplan check's scan
+enable fanout, so ``make signoff`` exited 2 (``signoff: failed: flow-check``). Every other own check
+passed, the ECO check among them. ``make views`` then repeated the view check, which passed, and the built
 LEF and Liberty models equal the committed ones in ``eco/views/``.
 
 Report lines::
 
     eco start: build/flow/final.def is release 1.0's routed DEF (sha256 2f0b8642...eee7562)
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  slack        45 of 45 items passed, 220 s
-    PASS  equiv        6 of 6 items passed, 234 s
-    PASS  frozen       6 of 6 items passed, 299 s
-    PASS  mutants      2 of 2 items passed, 699 s
-    PASS  drc          3 of 3 items passed, 748 s
-    PASS  ir           2 of 2 items passed, 794 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  electrical   13 of 13 items passed, 237 s
+    PASS  slack        45 of 45 items passed, 246 s
+    PASS  frozen       6 of 6 items passed, 351 s
+    PASS  lvs          7 of 7 items passed, 464 s
+    PASS  drc          3 of 3 items passed, 853 s
+    PASS  ir           2 of 2 items passed, 901 s
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS mcr: 31 passed; not applicable: antenna, levels, faults
     PASS moved: no released cell moved
     PASS scope: all 2303 removed and 0 resized cells lie in the released cones of the change
-    FAIL rerouted: 907 rerouted nets are neither patch nets nor within 10 um of a patch cell
+    PASS rerouted: 23878 rerouted nets, 5814 of the patch and 18064 neighbours within 10 um of a patch cell
     views-check: every view agrees with the block
-    PASS clock tree: slow corner, insertion 292.9 ps, skew 34.8 ps
-    PASS clock tree: fast corner, insertion 195.3 ps, skew 36.7 ps
+    PASS clock tree: slow corner, insertion 293.1 ps, skew 34.7 ps
+    PASS clock tree: fast corner, insertion 195.8 ps, skew 37.2 ps
     PASS hold_share
     PASS slvt_share
     PASS scan_chains: 16 chains hold all 8633 scan flops; clk/rise 15 chains of 571 to 572, hclk/rise 1 chains of 54 to 54
     FAIL scan_enable_tree: net net10237 of the scan_en tree drives 33 pins
-    scan-shift PASS: build/eco/flow/final.v (664d110c88a1, commit 9816cf3), 16 chains, 8633 scan flops
-    reset-x PASS: build/eco/flow/final.v (664d110c88a1, commit 9816cf3), unknown_control_bits_at_start 46 of 46
-    idle-power PASS: ... idle 1.117 mW against busy 27.449 mW of standard cells, ratio 4.07% (limit 15%)
-    signoff: failed: eco-check flow-check
+    scan-shift PASS: build/eco/flow/final.v (cd5e96315fe2, commit b873ddc), 16 chains, 8633 scan flops
+    reset-x PASS: build/eco/flow/final.v (cd5e96315fe2, commit b873ddc), unknown_control_bits_at_start 46 of 46
+    idle-power PASS: ... idle 1.119 mW against busy 27.305 mW of standard cells, ratio 4.10% (limit 15%)
+    signoff: failed: flow-check
 
 Frozen figures against release 1.0's routed database (ports, pins, pin order, outline and placement kept):
-cells_added 4,624, cells_removed 2,303, cells_resized 0, cells_moved 0, nets_rerouted 35,083. The removed
+cells_added 4,643, cells_removed 2,303, cells_resized 0, cells_moved 0, nets_rerouted 25,940. The removed
 cells all lie in the released fan-in cones of the arbiter endpoints that the change names, and no released
-cell moved (``make eco-check``). The nets rerouted are not only those of the patch and its neighbours: the
-ECO routes the whole block again on the frozen placement, and 907 rerouted nets lie farther than 10 um from
-any patch cell (``runs/eco_trials.rst``). That target of the ECO's own is missed.
+cell moved. The ECO check counts 23,878 nets rerouted, all of them nets of the patch (5,814) or neighbours
+whose wiring lies within 10 um of a patch cell (18,064); the routing stage kept the wires of the 34,727
+released nets farther than 3 um from the patch and had them give way last (``runs/eco_trials.rst``). The
+added cells are the patch's 4,624, four slew buffers and 15 hold pads on released scan links
+(``runs/run20.rst``, ``runs/run21.rst``).
 
 Before and after
 ----------------
@@ -68,41 +71,49 @@ same layout; release 1.1's are those of this run.
      - Release 1.1
    * - Setup slack, func, SS / TT / FF
      - +36.5 ps / not kept / +306.8 ps
-     - +31.3 ps / +261.8 ps / +306.0 ps
+     - +36.5 ps / +261.9 ps / +305.7 ps
    * - Setup slack, shift, SS
      - not kept
-     - +6,039.7 ps
+     - +6,069.3 ps
    * - Hold slack, worst, FF (func and shift) / SS
      - +10.0 ps / +21.5 ps
-     - +10.2 ps / +20.4 ps
+     - +10.4 ps / +21.0 ps
    * - Power on the busy window (TT), SRAM macros of it
      - 141.0 mW, 115.0 mW
-     - 142.0 mW, 115.0 mW (estimate)
+     - 141.9 mW, 115.0 mW (estimate)
    * - Static IR drop, VDD / VSS
      - 1.48% / 2.04%
      - 1.48% / 2.04%
    * - Cells after synthesis / routed standard cells / registers
      - 51,636 / 63,002 / 8,475
-     - 52,054 / 65,323 / 8,635
+     - 52,054 / 65,342 / 8,635
    * - clk insertion delay, slow / fast (own check)
      - 292.9 ps / 194.7 ps
-     - 292.9 ps / 195.3 ps
+     - 293.1 ps / 195.8 ps
    * - clk skew, slow / fast (own check)
      - 37.9 ps / 36.1 ps
-     - 34.8 ps / 36.7 ps
+     - 34.7 ps / 37.2 ps
    * - Standard-cell idle power against busy (TT, own check)
      - 4.10% (1.083 / 26.422 mW)
-     - 4.07% (1.117 / 27.449 mW)
+     - 4.10% (1.119 / 27.305 mW)
    * - Hold-buffer area share / SLVT cell share (own checks)
      - 3.77% / 3.77%
-     - 3.88% / 7.14%
+     - 3.90% / 7.14%
    * - Wire length
      - 826,222 um
-     - 897,252 um
+     - 902,541 um
 
 Not covered: the DRC deck ran on the windows that the command draws, not on the whole die. The SRAMs are
 abstract views with typical timing only, so their paths, the macro power and the IR figure are estimates,
 and the IR figure rests on the assumed bump plan. The floorplan check's scan enable fanout is missed on an
 inverter pair of repair (33 pins against the stitched tree's 24), in release 1.0's routed DEF as well.
 
-.. image:: run18_final.png
+Earlier release run
+-------------------
+
+A first release run of release 1.1, at commit 9816cf3 (run 19), also ended ``SIGNOFF PASS mcr: 31 passed``
+under ``--release``. Its ECO routed the whole block again on the frozen placement (trial 8), so 907 of its
+35,083 rerouted nets lay farther than 10 um from any patch cell and the ECO check failed; its setup slack at
+the slow corner was +31.3 ps and its hold at the fast corner +10.2 ps. This release replaces it.
+
+.. image:: run21_final.png
