@@ -169,6 +169,14 @@ eco-check-fails: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 	    echo "eco-check-fails: the check did not fail on rerouted.def (exit $$status)"; exit 1; fi; \
 	  echo "eco-check-fails: the check fails on rerouted.def, as it must"
 
+# The endpoints that the repair stage padded for hold, against release 1.0's layout: how far the ECO moved each
+.PHONY: eco-hold-compare
+eco-hold-compare: private THREADS = 4
+eco-hold-compare: $(ECO_FLOW_DIR)/eco_repair.odb $(FLOW_DIR)/final.odb
+	$(FLOW_ENVIRONMENT) HOLD_PADS_LOG=$(abspath $(ECO_FLOW_DIR)/logs/eco_repair.log) taskset -c $(FLOW_CPUS) \
+	  $(LAYOUT_RUN) scripts/release_hold.tcl > $(ECO_DIR)/hold_compare.log 2>&1 || { tail -20 $(ECO_DIR)/hold_compare.log; exit 1; }
+	@grep -E '^hold pad' $(ECO_DIR)/hold_compare.log
+
 # Views and sign-off of the current release
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
 # targets, scan shift, four-state reset and idle power, and the sign-off command with the ECO's configuration.

@@ -83,6 +83,12 @@ Own checks::
 cell moved one site, and on a copy with one wire moved of a released net more than 20 um from the patch
 (``_011796_``).
 
+``make eco-hold-compare`` timed the 15 padded scan inputs on release 1.0's routed database with the same
+constraints and extraction: 10 had lost 0.01 to 0.26 ps of hold at the fast corner in the ECO before their
+pads (``u_ingress.new_data[78]`` 0.26 ps, from 10.50 to 10.24), and 5 had not (changes of +0.01 to
++0.25 ps). The repair's threshold of 11 ps padded those 5 as well, so they are not paths that the ECO made
+worse; this stays listed in the README.
+
 The scan enable fanout stays a miss of release 1.0's routed database that the ECO does not touch
 (``signoff/pending``).
 

@@ -56,8 +56,11 @@ rerouted nets; this release replaces it.
   The ECO leaves the released scan-enable tree as it is.
 - The 15 hold pads stand on released scan links, not on the arbiter's
   logic. They keep the 10 ps of hold that the block promises the tile, which
-  sign-off read at 9.97 ps without them (run 20); whether each of those
-  links had moved from release 1.0 was not checked.
+  sign-off read at 9.97 ps without them (run 20). The repair pads every
+  endpoint under 11 ps at the fast corner, and `make eco-hold-compare` shows
+  that 10 of the 15 had lost 0.01 to 0.26 ps against release 1.0 while 5 had
+  not (up to 0.25 ps more), so those 5 pads sit on paths that the ECO did
+  not make worse, against the ECO's rule of repairing touched paths only.
 - The start bound of 12 packet starts is unchanged, although the RTL reaches
   6 at most in the bench.
 
