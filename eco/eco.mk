@@ -80,6 +80,8 @@ ECO_ENVIRONMENT = FLOW_BUILD=$(abspath $(ECO_FLOW_DIR)) FLOW_SDC=$(abspath $(SYN
   ECO_START=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_PATCH))
 ECO_SETTINGS = $(FLOW_SETTINGS) flow/eco_common.tcl
 ECO_FINAL_DEF = $(ECO_FLOW_DIR)/final.def
+ECO_RELEASE_HOLD = $(ECO_FLOW_DIR)/release_hold.tsv
+RELEASE_SPEF = $(FLOW_DIR)/final.spef
 ECO_FINAL_NETLIST = $(ECO_FLOW_DIR)/final.v
 ECO_FINAL_SPEF = $(ECO_FLOW_DIR)/final.spef
 ECO_GDS = $(ECO_FLOW_DIR)/mcr.gds
@@ -120,8 +122,23 @@ $(ECO_FLOW_DIR)/start.checked: $(RELEASE_DEF) eco/release-1.0.sha256
 $(eval $(call eco_stage,eco_function,eco_function,$(ECO_PATCH) $(ECO_START) $(ECO_FLOW_DIR)/start.checked $(RELEASE_DEF) $(SYNTH_SDC)))
 $(eval $(call eco_stage,eco_shift,eco_shift,$(ECO_FLOW_DIR)/eco_function.odb $(SHIFT_SDC)))
 $(eval $(call eco_stage,eco_route,eco_route,$(ECO_FLOW_DIR)/eco_shift.odb $(SYNTH_SDC) tools/route_options.tcl flow/eco_near.tcl))
-$(eval $(call eco_stage,eco_repair,eco_repair,$(ECO_FLOW_DIR)/eco_route.odb $(SYNTH_SDC) tools/route_options.tcl flow/eco_near.tcl))
+$(eval $(call eco_stage,eco_repair,eco_repair,$(ECO_FLOW_DIR)/eco_route.odb $(SYNTH_SDC) tools/route_options.tcl flow/eco_near.tcl $(ECO_RELEASE_HOLD)))
 $(eval $(call eco_stage,eco_final,final,$(ECO_FLOW_DIR)/eco_repair.odb $(SYNTH_SDC)))
+
+# Hold at the fast corner of release 1.0's endpoints, against which the repair stage tells the paths that the ECO
+# made worse
+$(ECO_FLOW_DIR)/eco_release_hold.inputs: private THREADS = $(FLOW_THREADS)
+$(ECO_FLOW_DIR)/eco_release_hold.inputs: content_check $(ECO_START) $(RELEASE_SPEF) flow/eco_release_hold.tcl $(ECO_SETTINGS) $(SYNTH_SDC)
+	$(call content_stamp,flow/eco_release_hold.tcl $(ECO_SETTINGS) $(ECO_START) $(RELEASE_SPEF) $(SYNTH_SDC),$(LAYOUT_RUN) $(LAYOUT_VERSION))
+
+$(ECO_RELEASE_HOLD): private THREADS = $(FLOW_THREADS)
+$(ECO_RELEASE_HOLD): $(ECO_FLOW_DIR)/eco_release_hold.inputs
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	@rm -f $@
+	@$(ECO_ENVIRONMENT) ECO_START_SPEF=$(abspath $(RELEASE_SPEF)) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) \
+	  flow/eco_release_hold.tcl > $(ECO_FLOW_DIR)/logs/eco_release_hold.log 2>&1 || \
+	  { tail -20 $(ECO_FLOW_DIR)/logs/eco_release_hold.log; rm -f $@; exit 1; }
+	@grep -h -E '^(FLOW-FAIL|repair)' $(ECO_FLOW_DIR)/logs/eco_release_hold.log
 
 $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF): $(ECO_FLOW_DIR)/final.odb
 	@test -s $@
@@ -168,14 +185,6 @@ eco-check-fails: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 	  if [ $$status -ne 1 ] || ! grep -q '^FAIL rerouted' $(ECO_DIR)/altered/rerouted.out; then \
 	    echo "eco-check-fails: the check did not fail on rerouted.def (exit $$status)"; exit 1; fi; \
 	  echo "eco-check-fails: the check fails on rerouted.def, as it must"
-
-# The endpoints that the repair stage padded for hold, against release 1.0's layout: how far the ECO moved each
-.PHONY: eco-hold-compare
-eco-hold-compare: private THREADS = 4
-eco-hold-compare: $(ECO_FLOW_DIR)/eco_repair.odb $(FLOW_DIR)/final.odb
-	$(FLOW_ENVIRONMENT) HOLD_PADS_LOG=$(abspath $(ECO_FLOW_DIR)/logs/eco_repair.log) taskset -c $(FLOW_CPUS) \
-	  $(LAYOUT_RUN) scripts/release_hold.tcl > $(ECO_DIR)/hold_compare.log 2>&1 || { tail -20 $(ECO_DIR)/hold_compare.log; exit 1; }
-	@grep -E '^hold pad' $(ECO_DIR)/hold_compare.log
 
 # Views and sign-off of the current release
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
