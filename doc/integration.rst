@@ -13,10 +13,10 @@ lists.
 Release 1.1
 -----------
 
-Release 1.1 (commit b873ddc) changes the bank arbiter so that every read
+Release 1.1 (commit f2897b5) changes the bank arbiter so that every read
 that loses its bank is granted within a bound, and it was made as an ECO on
 release 1.0's routed database. For the tile this means the following, from
-sign-off run 21, the frozen check against release 1.0's routed DEF and the
+sign-off run 23, the frozen check against release 1.0's routed DEF and the
 view check of the new views.
 
 .. list-table::
@@ -33,17 +33,20 @@ view check of the new views.
      - no bound with three or more readers of a bank
      - a read that lost is granted within 28 + 2w cycles; at most 28 idle
        cycles inside a packet on a link when nothing arrives
-   * - Liberty models
+   * - Liberty models, change of each arc against release 1.0 at 20 ps
+       and 5.76 fF (``make views-diff``)
      -
-     - written again from the release 1.1 layout; the view check holds each
-       against the block's own timing, as for release 1.0. How far each arc
-       moved against release 1.0 was not measured for this layout
+     - median 1.46 ps (slow) and 1.17 ps (fast) over 10,540 tables; largest
+       51.9 ps (slow) and 25.8 ps (fast) on the setup constraint of
+       ``scan_in[14]``, then 39.3 ps on the clock-to-output of
+       ``eg2_data[31]`` (slow). The view check holds each model against the
+       block's own timing, as for release 1.0
    * - Setup slack, functional mode, slow corner
      - +36.5 ps
      - +36.5 ps
    * - Hold slack, fast corner (10 ps kept for the tile)
      - +10.0 ps
-     - +10.4 ps; 15 released scan links carry a hold pad of the ECO
+     - +10.4 ps; 10 released scan links carry a hold pad of the ECO
    * - Mean clock arrival at the registers, clk, slow / fast
      - 265.6 / 176.6 ps
      - 267.4 / 178.0 ps

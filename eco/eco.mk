@@ -186,6 +186,19 @@ eco-check-fails: $(ECO_FINAL_DEF) $(RELEASE_DEF) $(RELEASE_NETLIST)
 	    echo "eco-check-fails: the check did not fail on rerouted.def (exit $$status)"; exit 1; fi; \
 	  echo "eco-check-fails: the check fails on rerouted.def, as it must"
 
+# How far the committed timing models of release 1.1 moved against release 1.0's, arc by arc at one point
+# (scripts/liberty_diff.py); views-diff-fails sees the comparison fail on a file without timing tables
+.PHONY: views-diff views-diff-fails
+views-diff:
+	@for corner in slow fast; do python3 -B scripts/liberty_diff.py views/mcr_$$corner.lib eco/views/mcr_$$corner.lib || exit 1; done
+
+views-diff-fails:
+	@mkdir -p $(ECO_DIR)/altered
+	@head -c 20000 eco/views/mcr_slow.lib > $(ECO_DIR)/altered/cut.lib
+	@if python3 -B scripts/liberty_diff.py views/mcr_slow.lib $(ECO_DIR)/altered/cut.lib; then \
+	  echo "views-diff-fails: the comparison did not fail on a cut model"; exit 1; fi; \
+	  echo "views-diff-fails: the comparison fails on a cut model, as it must"
+
 # Views and sign-off of the current release
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
 # targets, scan shift, four-state reset and idle power, and the sign-off command with the ECO's configuration.

@@ -243,8 +243,10 @@ the stages by hand on copies of the databases.
 The sign-off of trials 16 and 23 together (run 20, ``runs/run20.rst``)
 passed, but read 9.97 ps of hold at the fast corner on a released scan link,
 under the 10 ps that the block keeps for the tile; the repair stage since
-pads every endpoint under 11 ps there (15 scan inputs), and run 21 signed
-that layout off.
+pads every endpoint under 11 ps there whose hold the ECO made worse than
+release 1.0 (10 scan inputs; run 21 had padded all 15 under 11 ps), and
+repeats until no net is past a slew or load limit. Run 23 signed that
+layout off.
 
 The released placement stands in every trial: no released cell moved in
 trials 6 to 8, and the removed cells all lie in the released fan-in cones of

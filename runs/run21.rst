@@ -1,6 +1,9 @@
 Run 21: sign-off of the release 1.1 ECO, with the figures recorded
 =================================================================
 
+Its layout was released as commit b873ddc (release run 22) and then replaced: of its 15 hold pads, 5 stood
+on paths that the ECO had not made worse, and run 23 signed off the layout that pads only the other 10.
+
 ``make signoff SIGNOFF_FLAGS=--record`` in the project's own folder at commit bf7e856 (the record that it
 wrote is commit b873ddc). It rebuilt nothing of release 1.0 (its stages' inputs were unchanged), ran the ECO
 stages that had changed, the whole sign-off command with ``signoff/mcr_eco.toml`` and then the own checks.
@@ -83,11 +86,12 @@ Own checks::
 cell moved one site, and on a copy with one wire moved of a released net more than 20 um from the patch
 (``_011796_``).
 
-``make eco-hold-compare`` timed the 15 padded scan inputs on release 1.0's routed database with the same
+A timing session on release 1.0's routed database (``make eco-hold-compare`` at commit 6bbe916, since
+replaced by the ``eco_release_hold`` stage) timed the 15 padded scan inputs on release 1.0's routed database with the same
 constraints and extraction: 10 had lost 0.01 to 0.26 ps of hold at the fast corner in the ECO before their
 pads (``u_ingress.new_data[78]`` 0.26 ps, from 10.50 to 10.24), and 5 had not (changes of +0.01 to
 +0.25 ps). The repair's threshold of 11 ps padded those 5 as well, so they are not paths that the ECO made
-worse; this stays listed in the README.
+worse, against the ECO's rule of repairing touched paths only. Run 23 followed.
 
 The scan enable fanout stays a miss of release 1.0's routed database that the ECO does not touch
 (``signoff/pending``).
@@ -95,4 +99,5 @@ The scan enable fanout stays a miss of release 1.0's routed database that the EC
 Other figures: power 141.9 mW on the busy window (macros 115.0 mW, an estimate on the abstract SRAM views),
 IR drop VDD 1.48% and VSS 2.04%, 65,342 standard cells placed, 902,541 um of wire.
 
-.. image:: run21_final.png
+The layout picture of this run was replaced by run 23's (``run23_final.png``), which differs only by the
+5 pads.

@@ -19,5 +19,7 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 18,"52,054 cells, 8,635 registers",release 1.1 ECO sign-off with --record (SIGNOFF PASS),31.3,0.0,10.2,0,0,23924,"ECO on the release 1.0 database, whole-block route on the frozen placement (runs/eco_trials.rst); area is standard-cell plus macro area of the sign-off report; own checks: ECO rerouted-net target and scan-enable fanout missed"
 19,"52,054 cells, 8,635 registers",release sign-off of release 1.1 from a clean checkout (SIGNOFF PASS under --release),31.3,0.0,10.2,0,0,23924,"release 1.1 at commit 9816cf3; layout of run 18; own checks: ECO rerouted-net target and scan-enable fanout missed"
 20,"52,054 cells, 8,635 registers",release 1.1 ECO sign-off with --record (SIGNOFF PASS),36.5,0.0,9.97,0,0,23925,"ECO routing of the patch and its neighbours with the released wiring kept, slew repair (runs/eco_trials.rst trials 16 and 23); ECO check passed; hold at the fast corner under the 10 ps kept for the tile (runs/run20.rst); own check: scan-enable fanout missed"
-21,"52,054 cells, 8,635 registers",release 1.1 ECO sign-off with --record (SIGNOFF PASS),36.5,0.0,10.4,0,0,23926,"run 20 with 15 hold pads at the fast corner; figures recorded at commit b873ddc; own check: scan-enable fanout missed"
-22,"52,054 cells, 8,635 registers",release sign-off of release 1.1 from a clean checkout (SIGNOFF PASS under --release),36.5,0.0,10.4,0,0,23926,"release 1.1 at commit b873ddc; layout of run 21; own check: scan-enable fanout missed"
+21,"52,054 cells, 8,635 registers",release 1.1 ECO sign-off with --record (SIGNOFF PASS),36.5,0.0,10.4,0,0,23926,"run 20 with 15 hold pads at the fast corner, 5 of them on paths the ECO had not made worse; figures recorded at commit b873ddc, replaced by run 23; own check: scan-enable fanout missed"
+22,"52,054 cells, 8,635 registers",release sign-off of release 1.1 from a clean checkout (SIGNOFF PASS under --release),36.5,0.0,10.4,0,0,23926,"release 1.1 at commit b873ddc, replaced by run 24; layout of run 21; own check: scan-enable fanout missed"
+23,"52,054 cells, 8,635 registers",release 1.1 ECO sign-off with --record (SIGNOFF PASS),36.5,0.0,10.4,0,0,23926,"hold pads only where the ECO made hold worse (10 of run 21's 15), slew repair in two rounds; figures recorded at commit f2897b5; own check: scan-enable fanout missed"
+24,"52,054 cells, 8,635 registers",release sign-off of release 1.1 from a clean checkout (SIGNOFF PASS under --release),36.5,0.0,10.4,0,0,23926,"release 1.1 at commit f2897b5; layout of run 23; own check: scan-enable fanout missed"

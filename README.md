@@ -8,10 +8,10 @@ each on its own credit-based 144-bit egress link. Configuration and counters
 sit behind an AHB-Lite port on a second, asynchronous clock. The block is
 one flat level, `mcr`, in ASAP7 at 1.0625 GHz. Release 1.1 synthesizes to
 52,054 standard cells and 18 macros (10 banks, 8 descriptor queues), and its
-routed netlist holds 65,342 standard cells, clock tree and repair buffers
+routed netlist holds 65,338 standard cells, clock tree and repair buffers
 included and taps, fill and decaps left out.
 
-**Release 1.1** is commit b873ddc. Its release run (run 22), `make signoff
+**Release 1.1** is commit f2897b5. Its release run (run 24), `make signoff
 SIGNOFF_FLAGS=--release` and then `make views` in a fresh clone beside the
 locked limits with an empty build folder and an empty HOME, ended `SIGNOFF
 PASS` under the release bars with the lock, the goals, the frozen check and
@@ -31,36 +31,36 @@ most 28 idle cycles inside a packet when nothing arrives, whatever the other
 branches read. The RTL change is `eco/rtl.patch` and its testbench change
 `eco/tb.patch`, both applied by make to a copy. The ECO stages
 (`flow/eco_*.tcl`) start from release 1.0's database, rebuilt by make and
-checked by the hash of its DEF. They add 4,643 cells and remove 2,303, all
+checked by the hash of its DEF. They add 4,639 cells and remove 2,303, all
 of the latter in the fan-in of the changed arbiter endpoints, and no
 released cell moves or changes size. Routing takes the wires off the nets
 that the patch changed and off the released nets within 3 um of a patch
 cell; the other 34,727 released nets keep theirs and give way last. A repair
-stage on extracted parasitics then buffers the four neighbours that routing
-took round the kept wires past the slew limit, and pads the 15 scan inputs
-whose hold at the fast corner was under 11 ps (runs 20 and 21,
-`runs/eco_trials.rst`). The ECO check finds 23,878 nets rerouted, none
+stage on extracted parasitics then buffers, in two rounds, the five
+neighbours that routing took round the kept wires past the slew limit, and
+pads the 10 scan inputs whose hold at the fast corner the ECO had brought
+under 11 ps from more in release 1.0 (runs 20, 21 and 23,
+`runs/eco_trials.rst`). The ECO check finds 23,870 nets rerouted, none
 farther than 10 um from a cell of the patch. Ports, pins, pin order and
 outline are unchanged, and the LEF is byte for byte that of release 1.0.
-The figures below are from run 21, the sign-off run that recorded them, and
+The figures below are from run 23, the sign-off run that recorded them, and
 the release run repeated every one on the same final DEF. The SRAM views are
 abstract and typical-only, so the figures that rest on them (SRAM paths,
-power, IR drop) are estimates. An earlier release run of release 1.1, at
-commit 9816cf3, routed the whole block again and missed the ECO's target on
-rerouted nets; this release replaces it.
+power, IR drop) are estimates. Two earlier release runs of release 1.1 are
+replaced by this one: at commit 9816cf3 the ECO routed the whole block again
+and missed its target on rerouted nets, and at commit b873ddc five of its
+hold pads stood on paths that the ECO had not made worse.
 
 **Open.**
 - The floorplan check fails on the routed database of both releases: repair
   drives 33 scan-enable pins from one inverter pair, above the 24 that the
   stitched scan-enable tree keeps. The timer's slew and load limits pass.
   The ECO leaves the released scan-enable tree as it is.
-- The 15 hold pads stand on released scan links, not on the arbiter's
-  logic. They keep the 10 ps of hold that the block promises the tile, which
-  sign-off read at 9.97 ps without them (run 20). The repair pads every
-  endpoint under 11 ps at the fast corner, and `make eco-hold-compare` shows
-  that 10 of the 15 had lost 0.01 to 0.26 ps against release 1.0 while 5 had
-  not (up to 0.25 ps more), so those 5 pads sit on paths that the ECO did
-  not make worse, against the ECO's rule of repairing touched paths only.
+- The 10 hold pads stand on released scan links, not on the arbiter's
+  logic: the ECO's wires and clock loads took 0.01 to 0.26 ps of hold from
+  them, and without pads sign-off read 9.97 ps against the 10 ps that the
+  block keeps for the tile (run 20). The ECO check counts the pads as patch
+  cells.
 - The start bound of 12 packet starts is unchanged, although the RTL reaches
   6 at most in the bench.
 
@@ -69,31 +69,31 @@ Release 1.0 (commit 21c1849, `runs/release-1.0.rst`) stays buildable:
 commit 76ccd62 (`runs/rtl_freeze.rst`), so release 1.1's change stands as a
 patch, whose reason is release 1.0's open weakness above.
 
-![Routed layout of release 1.1](runs/run21_final.png)
+![Routed layout of release 1.1](runs/run23_final.png)
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, routed, extracted | 941 ps | setup slack +36.5 ps (release 1.0: +36.5) | run 21 |
-| Hold, both modes, slow and fast corners | met, 10 ps kept for the tile | worst +10.4 ps (fast corner) | run 21 |
-| Core-clock insertion delay | at most 350 ps | 293.1 ps to the latest pin (195.8 ps at the fast corner) | own script, run 21 |
-| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 34.7 ps (37.2 ps at the fast corner) | own script, run 21 |
-| Hold buffers | under 10% of cell area | 3.90% | own script, run 21 |
-| SLVT share | at most 28% of cells | 7.14% | own script, run 21 |
-| Standard-cell idle power | at most 15% of full load | 4.10% (1.119 of 27.305 mW, TT) | own script, run 21 |
-| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | run 21 |
-| DRC, LVS | clean | clean (the kit has no antenna rules) | run 21 |
-| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, run 21 |
-| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, run 21 |
-| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, run 21 |
+| Core clock, slow corner, routed, extracted | 941 ps | setup slack +36.5 ps (release 1.0: +36.5) | run 23 |
+| Hold, both modes, slow and fast corners | met, 10 ps kept for the tile | worst +10.4 ps (fast corner) | run 23 |
+| Core-clock insertion delay | at most 350 ps | 293.1 ps to the latest pin (195.8 ps at the fast corner) | own script, run 23 |
+| Core-clock skew, flops and SRAM clock pins | at most 80 ps | 34.7 ps (37.2 ps at the fast corner) | own script, run 23 |
+| Hold buffers | under 10% of cell area | 3.89% | own script, run 23 |
+| SLVT share | at most 28% of cells | 7.14% | own script, run 23 |
+| Standard-cell idle power | at most 15% of full load | 4.10% (1.119 of 27.310 mW, TT) | own script, run 23 |
+| Static IR drop per rail | at most 3% | VDD 1.48%, VSS 2.04% | run 23 |
+| DRC, LVS | clean | clean (the kit has no antenna rules) | run 23 |
+| Head latency, no contention, worst branch | at most 12 cycles | 7 cycles | bench `latency`, run 23 |
+| Fanout-4 ingress rate, 1 to 8 flits | at least 950 per 1,000 cycles | 1,000 | bench `workload`, run 23 |
+| Fanout-4 ingress rate, one-flit packets | at least 950 per 1,000 cycles | 1,000 | bench `fanout4_single`, run 23 |
 | Wait of a read that lost its bank | a bound for up to eight readers with writes | granted by its 14th return, within 28 + 2w cycles; 13 returns disproved | `make arbiter-bound` |
 | Idle cycles on a link inside a packet, nothing arriving | at most 28 (interface) | 14 at most seen with eight readers of one bank | bench `write_vs_read` |
-| Outline | 3:2, 48% starting utilization, die at most 49,100 um2 | die 270.972 x 180.630 um (1.500, 48,946 um2), core 266.652 x 176.310 um, 48.1% | run 21 |
-| Cells | about 50,000 | 52,054 standard cells and 18 macros after synthesis | run 21 |
-| Coverage | 90% of lines and branches | 100% and 97.6% | run 21 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run 21 |
-| ECO against release 1.0 | released cells neither moved nor resized; only the patch's nets and neighbours rerouted | 0 moved, 0 resized, 2,303 removed, 4,643 added; 23,878 nets rerouted, all of the patch or within 10 um of it | run 21, `make eco-check` |
+| Outline | 3:2, 48% starting utilization, die at most 49,100 um2 | die 270.972 x 180.630 um (1.500, 48,946 um2), core 266.652 x 176.310 um, 48.1% | run 23 |
+| Cells | about 50,000 | 52,054 standard cells and 18 macros after synthesis | run 23 |
+| Coverage | 90% of lines and branches | 100% and 97.6% | run 23 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run 23 |
+| ECO against release 1.0 | released cells neither moved nor resized; only the patch's nets and neighbours rerouted | 0 moved, 0 resized, 2,303 removed, 4,639 added; 23,870 nets rerouted, all of the patch or within 10 um of it | run 23, `make eco-check` |
 
 The IR-drop figure assumes the tile's bump plan of `doc/integration.rst`
 (Power grid and IR drop): a 16 um pad on a 43.2 um lattice per net, feeding the M9 pins
@@ -133,8 +133,8 @@ both corners, hold-buffer and SLVT shares, floorplan and scan targets, scan
 shift, four-state reset, idle power). The sign-off command compares the
 locked limits when the project's folder has them beside it, and
 `runs/signoff.csv` holds the figures that each run is compared with
-(`SIGNOFF_FLAGS=--record` renews them; since commit b873ddc they are release
-1.1's, from run 21, and release 1.0's stand in `runs/release-1.0.rst`). The view check
+(`SIGNOFF_FLAGS=--record` renews them; since commit f2897b5 they are release
+1.1's, from run 23, and release 1.0's stand in `runs/release-1.0.rst`). The view check
 reads the sign-off report, so `make views` alone needs a `make signoff`
 before it. The committed abstract and timing models in `eco/views/` must
 equal the ones the build writes; `make views-commit-eco` refreshes them, and
@@ -152,7 +152,8 @@ both releases and the mutants of the changed arbiter. `make eco_function`
 to `make eco_final` run the ECO stages one by one (function, shift, route,
 repair, final); `make eco-check` holds the ECO's layout to its own targets,
 and `make eco-check-fails` sees that check fail on a copy with a moved cell
-and on one with a moved wire far from the patch. `make model` runs the protocol models (Debian package
+and on one with a moved wire far from the patch. `make views-diff` compares
+the committed timing models of both releases arc by arc. `make model` runs the protocol models (Debian package
 `rumur`).
 
 The project needs the installed sign-off command `signoff`: only its
