@@ -38,8 +38,8 @@ that the patch changed and off the released nets within 3 um of a patch
 cell; the other 34,727 released nets keep theirs and give way last. A repair
 stage on extracted parasitics then buffers, in two rounds, the five
 neighbours that routing took round the kept wires past the slew limit, and
-pads the 10 scan inputs whose hold at the fast corner the ECO had brought
-under 11 ps from more in release 1.0 (runs 20, 21 and 23,
+pads the 10 scan inputs under 11 ps of hold at the fast corner whose hold
+the ECO had made worse than in release 1.0 (runs 20, 21 and 23,
 `runs/eco_trials.rst`). The ECO check finds 23,870 nets rerouted, none
 farther than 10 um from a cell of the patch. Ports, pins, pin order and
 outline are unchanged, and the LEF is byte for byte that of release 1.0.
