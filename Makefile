@@ -18,6 +18,7 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/power.mk
 include eco/eco.mk
+include eco2/eco2.mk
 
 .PHONY: all early design-files
 

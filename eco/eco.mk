@@ -199,7 +199,7 @@ views-diff-fails:
 	  echo "views-diff-fails: the comparison did not fail on a cut model"; exit 1; fi; \
 	  echo "views-diff-fails: the comparison fails on a cut model, as it must"
 
-# Views and sign-off of the current release
+# Views and sign-off of release 1.1
 # The targets of release 1.0's flow, run on the ECO's layout: its views, hand-off figures, floorplan and scan
 # targets, scan shift, four-state reset and idle power, and the sign-off command with the ECO's configuration.
 ECO_SIGNOFF_CONFIG = signoff/mcr_eco.toml
@@ -212,14 +212,14 @@ ECO_OVERRIDES = VIEW_FLOW_DIR=$(ECO_FLOW_DIR) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_N
 ECO_OWN_CHECKS = eco-check layout-views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)" \
   "reset-x RESET_NETLISTS='$(ECO_SYNTH_NETLIST) $(ECO_FINAL_NETLIST)'" idle-power
 
-.PHONY: views views-commit-eco signoff eco-signoff-run
-views: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF)
+.PHONY: views-1.1 views-commit-eco signoff-1.1
+views-1.1: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF)
 	$(MAKE) --no-print-directory layout-views $(ECO_OVERRIDES)
 
 views-commit-eco: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_SPEF)
 	$(MAKE) --no-print-directory views-commit $(ECO_OVERRIDES)
 
-signoff: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)
+signoff-1.1: $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)
 	@mkdir -p $(ECO_FLOW_DIR)/reports
 	$(MAKE) --no-print-directory $(ECO_OVERRIDES) $(addprefix $(ECO_FLOW_DIR)/views/,mcr.lef mcr_slow.lib mcr_fast.lib)
 	@failed=""; \
