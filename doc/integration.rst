@@ -5,10 +5,69 @@ Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
 behaviour itself is in the interface specification. Figures below the
-section on release 1.1 are from layout run 16 unless a row says otherwise,
-and the release run of release 1.0 (commit 21c1849) repeated every one of
-them on the same layout. Release 1.1 changes them only as that section
-lists.
+sections on releases 1.2 and 1.1 are from layout run 16 unless a row says
+otherwise, and the release run of release 1.0 (commit 21c1849) repeated
+every one of them on the same layout. Releases 1.1 and 1.2 change them only
+as their sections list.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no logic. It brings the scan_en tree back within 24 SE
+pins a net, with 250 new buffers in the tree, as an ECO on release 1.1's
+routed database. For the tile this means the following, from sign-off run
+25, the frozen check against release 1.1's routed DEF and the view check of
+the new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Outline, pins, pin order, ports
+     - as below
+     - unchanged: the frozen check holds them to release 1.1 (0 changes
+       each), and the abstract LEF is byte for byte release 1.1's
+   * - Liberty models, change of each arc against release 1.1 at 20 ps
+       and 5.76 fF (``make views-diff-1.2``)
+     -
+     - median 0.01 ps at both corners over 10,540 tables; largest 2.41 ps
+       (slow) and 1.10 ps (fast), on the clock-to-output of
+       ``eg1_data[107]``, whose wires lie beside rerouted nets
+   * - ``scan_en`` in the Liberty models
+     - an input pin of 21.63 fF (slow), no timing arc
+     - the same, 21.63 fF (slow) and 21.78 fF (fast); both modes hold
+       ``scan_en`` constant, so the models hold no arc for it and its
+       shift-mode timing does not show in them
+   * - scan_en tree
+     - 143 nets over 24 SE pins, up to 97
+     - at most 24 SE pins a net, 518 buffers and inverters
+   * - scan_en switching in the shift mode, 3 ns tester budget
+       (``make scan-enable-timing``)
+     - setup +5,549.9 ps, hold +220.9 ps (slow), +127.5 ps (fast)
+     - setup +5,756.3 ps, hold +211.0 ps (slow), +121.4 ps (fast)
+   * - Setup slack, functional mode, slow corner
+     - +36.5 ps
+     - +36.4 ps
+   * - Hold slack, fast corner (10 ps kept for the tile)
+     - +10.4 ps
+     - +10.4 ps
+   * - Mean clock arrival at the registers, clk and hclk, slow / fast
+     - 267.4 / 178.0 ps, 129.5 / 75.7 ps
+     - 267.5 / 178.0 ps, 129.5 / 75.7 ps
+   * - Power on the busy window (TT), idle against busy
+     - 141.9 mW, 4.10%
+     - 141.9 mW, 4.10%
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 2.04%
+     - 1.48% / 2.04%
+
+The hand-off views of release 1.2 come from ``make views`` into
+``build/eco2/flow/views``, and the committed LEF and Liberty models stand in
+``eco2/views/``. A tile placed with release 1.1's LEF needs no change; its
+timing should take the new Liberty models and parasitics, although they
+moved by 2.4 ps at most.
 
 Release 1.1
 -----------

@@ -254,3 +254,10 @@ ci-eco-function: $(ECO_SOURCES)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/eco_function -j 8
 
 ci-eco: ci-eco-function bench-case bench-case-fails arbiter-bound
+
+# The cells that release 1.1 added, by threshold voltage, and the logic that its SLVT cells sit in, for the
+# README's record of what the patch cost (scripts/eco_added_cells.py)
+.PHONY: eco-added-cells
+eco-added-cells: $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(RELEASE_DEF)
+	python3 -B scripts/eco_added_cells.py --start $(RELEASE_DEF) --final $(ECO_FINAL_DEF) --netlist $(ECO_FINAL_NETLIST) \
+	  --lef-dir $(FIGURES_LEF_DIR)

@@ -172,3 +172,16 @@ signoff: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SPEF) 
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: the sign-off command and every own check passed"
+
+# Picture of the ECO's final DEF, drawn by OpenROAD without a display
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_STAGE=final FLOW_BUILD=$(abspath $(ECO2_FLOW_DIR)) \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO2_FLOW_DIR)/logs/picture.log 2>&1 || \
+	  { tail -20 $(ECO2_FLOW_DIR)/logs/picture.log; exit 1; }
+	@echo "picture: $(ECO2_FLOW_DIR)/final.png"
+
+# How far the committed timing models of release 1.2 moved against release 1.1's, arc by arc at one point
+.PHONY: views-diff-1.2
+views-diff-1.2:
+	@for corner in slow fast; do python3 -B scripts/liberty_diff.py eco/views/mcr_$$corner.lib eco2/views/mcr_$$corner.lib || exit 1; done
