@@ -88,6 +88,60 @@ input (3 ns of the 10 ns cycle, and 0 for hold). On release 1.1 the same script 
 +220.9 ps (slow) and +127.5 ps (fast), and no slew or load violation. ``make scan-enable-timing-fails`` sees it
 fail on parasitics in which one new buffer's net has 200 times its capacitance.
 
+Release run
+-----------
+
+Release 1.2 is commit a8ad607. A fresh clone of that commit, placed beside the project's own folder so that
+the locked limits were found, with an empty build folder and an empty ``HOME`` (a shell started with only
+``PATH`` set), ran::
+
+    make signoff SIGNOFF_FLAGS=--release
+    make views
+
+This is run 26. The first took 24.2 minutes on eight cores (1,452 s) and exited 0. It rebuilt release 1.0's
+routed database, whose DEF had release 1.0's hash, ran release 1.1's ECO stages (routing 352 s), whose DEF
+had release 1.1's hash, ran this ECO's stage (16 s), checked the IR feed points and the committed [frozen]
+table, ran the whole sign-off command under the release bars with ``signoff/mcr_eco2.toml``, and then every
+own check. The command ended ``SIGNOFF PASS mcr: 31 passed``, with ``release: true`` and the lock, goals,
+frozen and record judged against run 25's figures. Every own check passed. The final DEF is byte for byte
+that of run 25. ``make views`` then repeated the view check, which passed, and the built LEF and Liberty
+models equal the committed ones in ``eco2/views/``. With this run the scan enable fanout came out of
+``signoff/pending``, which is now empty.
+
+Report lines::
+
+    eco start: build/flow/final.def is release 1.0's routed DEF (sha256 2f0b8642...eee7562)
+    eco start: build/eco/flow/final.def is release 1.1's routed DEF (sha256 03b4d226...070e475)
+    eco frozen: signoff/mcr_eco2.frozen.toml matches the layout
+    feeds: signoff/mcr.feeds.toml matches the layout
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 167 s
+    PASS  slack        45 of 45 items passed, 179 s
+    PASS  frozen       5 of 5 items passed, 243 s
+    PASS  lvs          7 of 7 items passed, 338 s
+    PASS  ir           2 of 2 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 653 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mcr: 31 passed; not applicable: antenna, levels, faults
+    eco tree check: 250 cells added, 0 removed, 0 resized, 0 moved; 4814 pins moved; 682 nets rerouted, 394 of the stage and 288 neighbours
+    PASS rerouted: 23870 rerouted nets, 5806 of the patch and 18064 neighbours within 10 um of a patch cell
+    timing: shift mode and scan_en switching met
+    views-check: every view agrees with the block
+    PASS clock tree: slow corner, insertion 293.0 ps, skew 34.7 ps
+    PASS clock tree: fast corner, insertion 195.7 ps, skew 37.1 ps
+    PASS hold_share
+    PASS slvt_share
+    PASS scan_chains: 16 chains hold all 8633 scan flops; clk/rise 15 chains of 571 to 572, hclk/rise 1 chains of 54 to 54
+    PASS scan_enable_tree: scan_en reaches all 8633 SE pins through 518 buffers
+    scan-shift PASS: build/eco2/flow/final.v (300b166e82fd, commit a8ad607), 16 chains, 8633 scan flops
+    reset-x PASS: build/eco2/flow/final.v (300b166e82fd, commit a8ad607), unknown_control_bits_at_start 46 of 46
+    idle-power PASS: ... idle 1.120 mW against busy 27.317 mW of standard cells, ratio 4.10% (limit 15%)
+    signoff: the sign-off command and every own check passed
+
+The frozen figures against release 1.1's routed DEF are ``cells_added 250``, ``cells_removed 0``,
+``cells_resized 0``, ``cells_moved 0`` and ``nets_rerouted 682``.
+
 Record run
 ----------
 
@@ -108,3 +162,64 @@ check passed, so make exited 0::
 
 The frozen figures are ``cells_added 250``, ``cells_removed 0``, ``cells_resized 0``, ``cells_moved 0`` and
 ``nets_rerouted 682``, which equal the ECO check's counts (394 nets of the stage and 288 neighbours).
+
+Before and after
+----------------
+
+Release 1.1's figures are those of run 23, its record run, whose final DEF its release run 24 repeated byte
+for byte. Release 1.2's are those of run 25, and run 26 repeated them on the same final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack, functional mode, SS / TT / FF
+     - +36.5 ps / +261.9 ps / +305.7 ps
+     - +36.4 ps / +262.4 ps / +305.7 ps
+   * - Setup slack, shift mode, SS / TT / FF
+     - +6,072.8 ps / +6,314.2 ps / +6,446.5 ps
+     - +6,071.6 ps / +6,314.7 ps / +6,446.5 ps
+   * - Hold slack, both modes, FF / TT / SS
+     - +10.4 ps / +17.7 ps / +21.0 ps
+     - +10.4 ps / +17.8 ps / +21.1 ps
+   * - scan_en switching in the shift mode (own check): setup SS, hold SS / FF
+     - +5,549.9 ps, +220.9 ps / +127.5 ps
+     - +5,756.3 ps, +211.0 ps / +121.4 ps
+   * - Power on the busy window (TT), SRAM macros of it
+     - 141.9 mW, 115.0 mW
+     - 141.9 mW, 115.0 mW (estimate)
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 2.04%
+     - 1.48% / 2.04%
+   * - Cells after synthesis / routed standard cells / registers
+     - 52,054 / 65,338 / 8,635
+     - 52,054 / 65,588 / 8,635
+   * - Nets of the scan_en tree over 24 pins (own check)
+     - 143, up to 97 pins
+     - none
+   * - clk insertion delay, slow / fast (own check)
+     - 293.1 ps / 195.8 ps
+     - 293.0 ps / 195.7 ps
+   * - clk skew, slow / fast (own check)
+     - 34.7 ps / 37.2 ps
+     - 34.7 ps / 37.1 ps
+   * - Standard-cell idle power against busy (TT, own check)
+     - 4.10% (1.119 / 27.310 mW)
+     - 4.10% (1.120 / 27.317 mW)
+   * - Hold-buffer area share / SLVT cell share (own checks)
+     - 3.89% / 7.14%
+     - 3.88% / 7.11%
+   * - Wire length
+     - 902,651 um
+     - 904,745 um
+
+Not covered: the DRC deck ran on the windows that the command draws, not on the whole die. The SRAMs are
+abstract views with typical timing only, so their paths, the macro power and the IR figure are estimates, and
+the IR figure rests on the assumed bump plan. The shift constraints hold scan_en at 1, so the sign-off command
+times no path through the tree; the scan_en switching figures come from our own script alone. Hold at the fast
+corner keeps 0.4 ps over the 10 ps kept for the tile, and the ECO took 0.02 ps from its worst endpoint
+(``branch_slice[1].u_branch.out_data[61]`` SI, 10.35 to 10.33 ps in the flow's timing).
+
+.. image:: run25_final.png

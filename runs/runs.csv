@@ -24,3 +24,4 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 23,"52,054 cells, 8,635 registers",release 1.1 ECO sign-off with --record (SIGNOFF PASS),36.5,0.0,10.4,0,0,23926,"hold pads only where the ECO made hold worse (10 of run 21's 15), slew repair in two rounds; figures recorded at commit f2897b5; own check: scan-enable fanout missed"
 24,"52,054 cells, 8,635 registers",release sign-off of release 1.1 from a clean checkout (SIGNOFF PASS under --release),36.5,0.0,10.4,0,0,23926,"release 1.1 at commit f2897b5; layout of run 23; own check: scan-enable fanout missed"
 25,"52,054 cells, 8,635 registers",release 1.2 ECO sign-off with --record (SIGNOFF PASS and every own check),36.4,0.0,10.4,0,0,23955,"scan_en tree back within 24 pins a net on release 1.1's database: 8 SE pins moved by wiring, 250 tree buffers added, 682 nets rerouted; figures recorded at commit c8a0be0"
+26,"52,054 cells, 8,635 registers",release sign-off of release 1.2 from a clean checkout (SIGNOFF PASS under --release and every own check),36.4,0.0,10.4,0,0,23955,"release 1.2 at commit a8ad607; layout of run 25; make signoff exited 0"

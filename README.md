@@ -11,9 +11,14 @@ one flat level, `mcr`, in ASAP7 at 1.0625 GHz. Release 1.2 synthesizes to
 routed netlist holds 65,588 standard cells, clock tree and repair buffers
 included and taps, fill and decaps left out.
 
-**Release 1.2** is the first release in which `make signoff` passes every
-own check as well as the sign-off command (`runs/release-1.2.rst`). It
-changes no RTL. It brings the scan-enable tree back within the 24 pins a
+**Release 1.2** is commit a8ad607, and it is the first release in which
+`make signoff` passes every own check as well as the sign-off command. Its
+release run (run 26, `runs/release-1.2.rst`), `make signoff
+SIGNOFF_FLAGS=--release` and then `make views` in a fresh clone beside the
+locked limits with an empty build folder and an empty HOME, ended `SIGNOFF
+PASS` under the release bars with the lock, the goals, the frozen check and
+the record judged, every own check passed, so make exited 0, and the view
+check passed. `signoff/pending` is empty. It changes no RTL. It brings the scan-enable tree back within the 24 pins a
 net that the stitched tree was built with, as an ECO on the routed database
 of release 1.1. In release 1.0 the setup repair behind the clock tree took
 270 of the tree's 408 buffers out, since scan_en is a case constant and its
@@ -29,7 +34,8 @@ was removed. The 394 nets whose pins changed were routed again, and the
 router moved 288 neighbours, none farther than 3.5 um from a changed pin.
 Ports, pins, pin order and outline are unchanged, and the LEF is byte for
 byte that of release 1.1. The figures below are from run 25, the sign-off
-run that recorded them. The SRAM views are abstract and typical-only, so
+run that recorded them, and the release run repeated every one on the same
+final DEF. The SRAM views are abstract and typical-only, so
 the figures that rest on them (SRAM paths, power, IR drop) are estimates.
 
 **Release 1.1** is commit f2897b5 (run 24, `runs/release-1.1.rst`). It
@@ -57,7 +63,7 @@ the ECO had made worse than in release 1.0 (runs 20, 21 and 23,
 `runs/eco_trials.rst`). The ECO check finds 23,870 nets rerouted, none
 farther than 10 um from a cell of the patch. Its release run ended `SIGNOFF
 PASS`, but the floorplan check failed on the scan-enable tree, as in
-release 1.0.
+release 1.0, and `make signoff-1.1` still fails it.
 
 What the patch of release 1.1 cost: it replaced the whole fan-in cones of
 the changed arbiter registers, so it removed 2,303 cells and added 4,639 for
@@ -138,7 +144,8 @@ stage checks, the equivalence proof of the placed netlist against the RTL,
 the early sign-off of constraints and taps on the placed design, and for
 release 1.1 the same function checks with `signoff/mcr_eco.toml` on the
 patched RTL, the directed case of three readers on both releases and the
-arbiter proof (`make ci-eco`). It took about 14 minutes. `make` alone
+arbiter proof (`make ci-eco`). It took about 10 minutes (611 s at commit
+a8ad607). `make` alone
 synthesizes, proves equivalence and runs the early sign-off.
 
 The whole sign-off runs outside CI:
