@@ -18,8 +18,9 @@ SIGNOFF_FLAGS=--release` and then `make views` in a fresh clone beside the
 locked limits with an empty build folder and an empty HOME, ended `SIGNOFF
 PASS` under the release bars with the lock, the goals, the frozen check and
 the record judged, every own check passed, so make exited 0, and the view
-check passed. `signoff/pending` is empty. It changes no RTL. It brings the scan-enable tree back within the 24 pins a
-net that the stitched tree was built with, as an ECO on the routed database
+check passed. `signoff/pending` is empty. It changes no RTL. It brings the
+scan-enable tree back within the 24 pins a net that the stitched tree was
+built with, as an ECO on the routed database
 of release 1.1. In release 1.0 the setup repair behind the clock tree took
 270 of the tree's 408 buffers out, since scan_en is a case constant and its
 buffers carry no slack, and merged their loads, so that 139 nets of the tree
@@ -51,8 +52,8 @@ the writes to that bank meanwhile (interface specification, Service under
 contention; proved by `make arbiter-bound`). On the links a branch leaves at
 most 28 idle cycles inside a packet when nothing arrives, whatever the other
 branches read. The RTL change is `eco/rtl.patch` and its testbench change
-`eco/tb.patch`, both applied by make to a copy. The ECO stages
-(`flow/eco_*.tcl`) start from release 1.0's database, rebuilt by make and
+`eco/tb.patch`, both applied by make to a copy. Its ECO stages
+(`flow/eco_function.tcl` to `flow/eco_final.tcl`) start from release 1.0's database, rebuilt by make and
 checked by the hash of its DEF. Routing takes the wires off the nets
 that the patch changed and off the released nets within 3 um of a patch
 cell; the other 34,727 released nets keep theirs and give way last. A repair
