@@ -1,6 +1,10 @@
 # Steps that every stage repeats
 
 source [file join [file dirname [info script]] settings.tcl]
+# A speed grade's own settings, read over the release's
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}
 set_thread_count $threads
 file mkdir $build_dir $build_dir/reports
 
@@ -473,4 +477,51 @@ proc hold_port_buffers {} {
         }
     }
     return $held
+}
+
+# The scan_en tree against timing repair
+# scan_en is a case constant in both modes, so repair_timing sees no slack on the tree and removes its buffers,
+# merging their loads (flow/README.rst). With scan_enable_hold set, the tree's cells and nets are held around each
+# setup and hold repair, and every stage that repairs stops on a net of the tree above the stitched fanout.
+proc hold_scan_enable_tree {hold} {
+    if {!$::scan_enable_hold} {
+        return
+    }
+    source [file join $::flow_dir scan_enable_tree.tcl]
+    set cells 0
+    foreach entry [scan_enable_nets] {
+        set net [lindex $entry 0]
+        $net setDoNotTouch $hold
+        set driver [net_driver_inst $net]
+        if {$driver ne "" && [tree_cell_flip $driver] >= 0} {
+            $driver setDoNotTouch $hold
+            incr cells
+        }
+    }
+    puts "scan: [expr {$hold ? {held} : {released}}] $cells cells of the scan_en tree"
+}
+
+proc check_scan_enable_fanout {stage} {
+    if {!$::scan_enable_hold} {
+        return
+    }
+    source [file join $::flow_dir scan_enable_tree.tcl]
+    set over [scan_enable_summary $stage]
+    if {[llength $over] > 0} {
+        flow_fail "$stage: [llength $over] nets of the scan_en tree drive more than $::scan_enable_fanout pins: [lrange $over 0 7]"
+    }
+}
+
+# Under case analysis the timer gives the scan_en tree no slew, so repair_design -case_ports leaves the stitched
+# tree's long nets as they are, and sign-off, which times them, found 23 of its pins over the 320 ps limit. With
+# scan_enable_hold set, the tree is repaired once more with scan_en free.
+proc repair_scan_enable_slew {value parasitics} {
+    if {!$::scan_enable_hold} {
+        return
+    }
+    unset_case_analysis [get_ports $::scan_enable_port]
+    estimate_parasitics $parasitics
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
+    set_case_analysis $value [get_ports $::scan_enable_port]
+    estimate_parasitics $parasitics
 }

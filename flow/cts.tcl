@@ -249,11 +249,12 @@ foreach net [concat $tree_nets $gate_nets [dict values $spine_nets]] {
     foreach gated [gated_nets $net] {
         set gate [net_driver $gated]
         set loads [load_pins $gated]
-        if {[llength $loads] <= $clock_direct_fanout && ![string match *gate.u_icg [$gate getName]]} {
-            set xs [lmap iterm $loads { lindex [iterm_location $iterm] 0 }]
-            set ys [lmap iterm $loads { lindex [iterm_location $iterm] 1 }]
-            set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        set xs [lmap iterm $loads { lindex [iterm_location $iterm] 0 }]
+        set ys [lmap iterm $loads { lindex [iterm_location $iterm] 1 }]
+        set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {[llength $loads] <= $clock_direct_fanout && ![string match *gate.u_icg [$gate getName]]
+                && $span <= $clock_tree_span} {
             set master [expr {$span > $clock_direct_span ? $clock_wide_gate_master : $clock_direct_gate_master}]
             $gate swapMaster [[ord::get_db] findMaster $master]
             incr direct

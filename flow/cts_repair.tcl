@@ -16,6 +16,8 @@ report_corner_summary cts_repair "before repair"
 # the taps stretched.
 set_dont_touch [clock_tree_cells]
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
+repair_scan_enable_slew 0 -placement
+hold_scan_enable_tree 1
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 detailed_placement
 estimate_parasitics -placement
@@ -39,6 +41,7 @@ foreach inst [[block] getInsts] {
 }
 close $hold_cells
 puts "timing: hold repair added $added cells"
+hold_scan_enable_tree 0
 
 # Legalize
 global_connect
@@ -49,6 +52,7 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/reports/cts_re
 }
 check_supplies
 unset_dont_touch [clock_tree_cells]
+check_scan_enable_fanout cts_repair
 
 estimate_parasitics -placement
 report_design_area

@@ -30,7 +30,9 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 set_dont_touch [clock_tree_cells]
+hold_scan_enable_tree 1
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+hold_scan_enable_tree 0
 unset_dont_touch [clock_tree_cells]
 set padded [pad_port_loads $eco_hold_ports $eco_hold_margin hold_eco_]
 
@@ -60,6 +62,7 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/reports/eco.pl
     flow_fail "illegal placement: $message"
 }
 check_supplies
+check_scan_enable_fanout eco
 
 # The database is saved before the check, since extraction drops the router's patches
 save_stage eco

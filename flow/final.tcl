@@ -11,6 +11,7 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/reports/final.
 check_macros
 check_supplies
 check_routing final
+check_scan_enable_fanout final
 
 # Database, DEF and netlist
 # They are written before extraction, which drops the router's patches.

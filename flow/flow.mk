@@ -13,7 +13,7 @@ FLOW_CPUS ?= 7-14
 # The scripts take their folders and inputs from these, and fall back on the same paths without them
 SHIFT_SDC = constraints/shift.sdc
 FLOW_ENVIRONMENT = FLOW_BUILD=$(abspath $(FLOW_DIR)) FLOW_NETLIST=$(abspath $(SYNTH_NETLIST)) FLOW_SDC=$(abspath $(SYNTH_SDC)) \
-  FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC))
+  FLOW_SHIFT_SDC=$(abspath $(SHIFT_SDC)) $(FLOW_EXTRA_ENVIRONMENT)
 
 PLACED_DEF = $(FLOW_DIR)/place_detail.def
 PLACED_NETLIST = $(FLOW_DIR)/place_detail.v

@@ -33,8 +33,11 @@ foreach inst [[block] getInsts] {
 }
 global_route -start_incremental
 repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
+repair_scan_enable_slew 0 -global_routing
+hold_scan_enable_tree 1
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+hold_scan_enable_tree 0
 detailed_placement
 global_route -end_incremental
 unset_dont_touch [clock_tree_cells]
@@ -51,6 +54,7 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/reports/global
     flow_fail "illegal placement: $message"
 }
 check_supplies
+check_scan_enable_fanout global_route
 estimate_parasitics -global_routing
 report_corner_summary global_route "global routes"
 report_timing_summary global_route "propagated clocks, global routes"

@@ -36,7 +36,9 @@ puts "placement: $added port buffers added"
 # scan_mode are under case analysis, so -case_ports lets repair buffer scan_mode's fanout too.
 estimate_parasitics -placement
 repair_design -case_ports
+repair_scan_enable_slew 0 -placement
 detailed_placement
+check_scan_enable_fanout place_detail
 optimize_mirroring
 if {[catch {check_placement -verbose -report_file_name $build_dir/reports/place_detail.placement.rpt} message]} {
     flow_fail "illegal placement: $message"

@@ -125,6 +125,8 @@ set scan_out_port scan_out
 # The reset synchronizer's stages stay plain flops, so that reset reaches the core in every mode.
 set non_scan_patterns {u_reset_sync.*}
 set scan_enable_fanout 24
+# Release 1.0 lets timing repair remove the tree's buffers (flow/README.rst). A new implementation holds them.
+set scan_enable_hold 0
 # First stages of the mcr_sync instances, which no chain may end on
 set sync_first_stage_patterns {*_sync.stage1*}
 
@@ -156,6 +158,8 @@ set clock_direct_gate_master ICGx4_ASAP7_75t_SL
 set clock_wide_gate_master ICGx8DC_ASAP7_75t_SL
 set clock_direct_fanout 16
 set clock_direct_span 30.0
+# Registers of an inferred gate spread wider than this get a tree after all
+set clock_tree_span 1000.0
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_sram_buffer BUFx12f_ASAP7_75t_SL
 set clock_pad_buffer BUFx2_ASAP7_75t_L

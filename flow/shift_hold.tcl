@@ -13,7 +13,9 @@ hold_port_buffers
 # set, and the last flop of the fabric chain into its scan_out against the core clock.
 report_corner_summary shift_hold "shift mode, before repair"
 set_dont_touch [clock_tree_cells]
+hold_scan_enable_tree 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+hold_scan_enable_tree 0
 unset_dont_touch [clock_tree_cells]
 
 # Port paths
@@ -30,6 +32,7 @@ if {[catch {check_placement -verbose -report_file_name $build_dir/reports/shift_
     flow_fail "illegal placement: $message"
 }
 check_supplies
+check_scan_enable_fanout shift_hold
 estimate_parasitics -placement
 report_corner_summary shift_hold "shift mode, placement parasitics"
 save_stage shift_hold
