@@ -19,6 +19,7 @@ include tools/checks.mk
 include tools/power.mk
 include eco/eco.mk
 include eco2/eco2.mk
+include grade/grade.mk
 
 .PHONY: all early design-files
 
@@ -41,7 +42,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco
+CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
