@@ -19,6 +19,7 @@
     "grade/rtl/mcr_reclaimer.v",
     "grade/rtl/mcr_bank_arbiter.v",
     "grade/rtl/mcr_read_crossbar.v",
+    "grade/rtl/mcr_front_next.v",
     "grade/rtl/mcr_branch.v",
     "grade/rtl/mcr.v"
   ],

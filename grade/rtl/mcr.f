@@ -16,5 +16,6 @@ grade/rtl/mcr_replicator.v
 grade/rtl/mcr_reclaimer.v
 grade/rtl/mcr_bank_arbiter.v
 grade/rtl/mcr_read_crossbar.v
+grade/rtl/mcr_front_next.v
 grade/rtl/mcr_branch.v
 grade/rtl/mcr.v

@@ -3,7 +3,9 @@
 // a packet every cycle. Reads of the buffer go out one flit a cycle before the
 // grant of the read ahead is known, so a lost read is issued again and the read
 // behind it is dropped when its data returns. Flits reach the egress register in
-// order, and the cell is released once its tail is read.
+// order, and the cell is released once its tail is read. Whether the read in
+// flight was granted is known late in the cycle, so the next state is prepared
+// for both outcomes and the grant only selects between them at the registers.
 module mcr_branch #(
   parameter BANKS = 12
 ) (
@@ -126,6 +128,8 @@ module mcr_branch #(
   // Packet start: round-robin among VCs whose head packet is written and has credits for all its flits
   wire [3:0] eligible;
   wire [3:0] pick_request;
+  wire [3:0] choice;
+  wire       chosen;
   wire [3:0] pick;
   wire       picked;
   wire [1:0] pick_vc;
@@ -172,6 +176,10 @@ module mcr_branch #(
   assign replay = previous_valid & previous_dropped;
   assign fresh = ~retry & ~replay;
 
+  // read_hit arrives from the bank arbiters across the die. Every decision
+  // below is made as if this cycle issues, from registers alone, and fresh
+  // (or pick, fresh for one VC) only decides at the registers whether it counts.
+
   // Packet in progress
   reg             active;
   reg [1:0]       active_vc;
@@ -179,13 +187,15 @@ module mcr_branch #(
   reg [2:0]       active_flit;
 
   wire       active_readable;
+  wire       active_ready;
   wire       active_issue;
   wire       active_last;
   wire [3:0] active_bank;
   wire [7:0] active_row;
 
   assign active_readable = (active_desc[8:0] != track_cell[active_vc]) | ({1'b0, active_flit} < track_written[active_vc]);
-  assign active_issue = fresh & active & active_readable;
+  assign active_ready = active & active_readable;
+  assign active_issue = fresh & active_ready;
   assign active_last = (active_flit == active_desc[11:9]);
 
   mcr_flit_address #(
@@ -198,31 +208,33 @@ module mcr_branch #(
     .row         (active_row)
   );
 
-  // New packet
-  assign pick_request = eligible & {4{fresh & ~active}};
+  // New packet. The order moves only in a cycle that issues.
+  assign pick_request = eligible & {4{~active}};
 
   mcr_round_robin #(
     .WIDTH (4)
   ) u_vc_order (
     .clk     (gated_clk),
     .reset   (reset),
-    .advance (1'b1),
+    .advance (fresh),
     .request (pick_request),
     .favour  (4'b0),
-    .grant   (pick)
+    .grant   (choice)
   );
 
-  assign picked = |pick_request;
-  assign pick_vc = {pick[3] | pick[2], pick[3] | pick[1]};
+  assign chosen = |pick_request;
+  assign pick = choice & {4{fresh}};
+  assign picked = fresh & chosen;
+  assign pick_vc = {choice[3] | choice[2], choice[3] | choice[1]};
 
   wire [WIDTH-1:0] pick_desc;
   wire [3:0]       pick_bank;
   wire [7:0]       pick_row;
 
-  assign pick_desc = ({WIDTH{pick[0]}} & head_desc[0])
-                   | ({WIDTH{pick[1]}} & head_desc[1])
-                   | ({WIDTH{pick[2]}} & head_desc[2])
-                   | ({WIDTH{pick[3]}} & head_desc[3]);
+  assign pick_desc = ({WIDTH{choice[0]}} & head_desc[0])
+                   | ({WIDTH{choice[1]}} & head_desc[1])
+                   | ({WIDTH{choice[2]}} & head_desc[2])
+                   | ({WIDTH{choice[3]}} & head_desc[3]);
 
   mcr_flit_address #(
     .BANKS (BANKS)
@@ -261,7 +273,8 @@ module mcr_branch #(
   wire [1:0]       new_vc;
   wire [WIDTH-1:0] new_desc;
 
-  assign new_valid = active_issue | picked;
+  // Taken only in a cycle that issues
+  assign new_valid = active_ready | chosen;
   assign new_bank_index = active ? active_bank : pick_bank;
   assign new_bank = new_valid ? ({{(BANKS-1){1'b0}}, 1'b1} << new_bank_index) : {BANKS{1'b0}};
   assign new_row = active ? active_row : pick_row;
@@ -298,7 +311,9 @@ module mcr_branch #(
   assign read_bank = current_bank;
   assign read_row = current_row;
 
-  // Egress register, all fields zero when no flit
+  // Egress register, all fields zero when no flit. The crossbar gives zero data
+  // when no bank granted, so previous_live masks the data exactly as
+  // previous_done would, and read_hit does not fan out to the 128 data flops.
   wire [2:0] previous_flit;
   wire [2:0] previous_len;
   wire       previous_head;
@@ -333,7 +348,7 @@ module mcr_branch #(
       out_tail <= previous_done & previous_tail;
       out_len <= {3{previous_done & previous_head}} & previous_len;
       out_mask <= {8{previous_done & previous_head}} & previous_desc[19:12];
-      out_data <= {128{previous_done}} & read_data;
+      out_data <= {128{previous_live}} & read_data;
     end
   end
 
@@ -378,16 +393,21 @@ module mcr_branch #(
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : credit_count
-      wire [5:0] charge;
+      wire       full;
+      wire [5:0] started;
+      wire [5:0] waiting;
 
-      assign charge = pick[v] ? ({3'b0, head_desc[v][11:9]} + 6'd1) : 6'd0;
-      assign overflow[v] = credit_return[v] & ~pick[v] & (credit[v] == 6'd63);
+      // A start leaves room for the returned credit
+      assign full = (credit[v] == 6'd63);
+      assign started = credit[v] - ({3'b0, head_desc[v][11:9]} + 6'd1) + {5'b0, credit_return[v]};
+      assign waiting = credit[v] + {5'b0, credit_return[v] & ~full};
+      assign overflow[v] = credit_return[v] & ~pick[v] & full;
 
       always @(posedge gated_clk) begin
         if (reset)
           credit[v] <= 6'd0;
         else
-          credit[v] <= credit[v] - charge + {5'b0, credit_return[v] & ~overflow[v]};
+          credit[v] <= pick[v] ? started : waiting;
       end
     end
   endgenerate
@@ -420,41 +440,88 @@ module mcr_branch #(
 
   generate
     for (v = 0; v < 4; v = v + 1) begin : vc_queue
-      wire [1:0]       kept;
       wire [4:0]       stored;
       wire [3:0]       slot;
       wire             cached;
-      wire             absorb_first;
-      wire             absorb_second;
       wire             arriving;
-      wire             bypass;
-      wire             changed;
-      wire [WIDTH-1:0] first_item;
-      wire [WIDTH-1:0] incoming;
-      wire [WIDTH-1:0] kept_head;
-      wire [WIDTH-1:0] head_next;
-      wire [WIDTH-1:0] next_next;
 
-      assign kept = front_count[v] - {1'b0, pick[v]};
       assign stored = write_pointer[v] - read_pointer[v];
       assign slot = read_pointer[v][3:0];
 
       // Halves of the last word read that are still to be taken always start at the read pointer
       assign cached = (cache_vc == v) & (cache_word == slot[3:1]) & cache_half[slot[0]];
-      assign absorb_first = cached & (kept != 2'd2);
-      assign absorb_second = absorb_first & ~slot[0] & cache_half[1] & (kept == 2'd0);
-      assign taken_half[v] = {absorb_second | (absorb_first & slot[0]), absorb_first & ~slot[0]};
-
       assign arriving = arrival_valid & (arrival_vc == v);
-      assign bypass = arriving & (stored == 5'd0) & (kept != 2'd2);
-      assign store[v] = arriving & ~bypass;
 
-      assign first_item = slot[0] ? slot_high : slot_low;
-      assign incoming = absorb_first ? first_item : arrival;
-      assign kept_head = pick[v] ? next_desc[v] : head_desc[v];
-      assign head_next = (kept != 2'd0) ? kept_head : incoming;
-      assign next_next = (kept == 2'd2) ? next_desc[v] : ((kept == 2'd1) ? incoming : slot_high);
-      assign changed = pick[v] | absorb_first | bypass;
+      // Next state with a start of this VC and without, selected by pick
+      wire [1:0]       leave_count;
+      wire [4:0]       leave_read;
+      wire [4:0]       leave_write;
+      wire             leave_load;
+      wire [WIDTH-1:0] leave_head;
+      wire [WIDTH-1:0] leave_next;
+      wire [1:0]       leave_taken;
+      wire             leave_store;
+      wire [1:0]       stay_count;
+      wire [4:0]       stay_read;
+      wire [4:0]       stay_write;
+      wire             stay_load;
+      wire [WIDTH-1:0] stay_head;
+      wire [WIDTH-1:0] stay_next;
+      wire [1:0]       stay_taken;
+      wire             stay_store;
+
+      mcr_front_next #(
+        .WIDTH (WIDTH)
+      ) u_leave (
+        .start              (1'b1),
+        .front_count        (front_count[v]),
+        .head_desc          (head_desc[v]),
+        .next_desc          (next_desc[v]),
+        .read_pointer       (read_pointer[v]),
+        .write_pointer      (write_pointer[v]),
+        .cached             (cached),
+        .cache_high         (cache_half[1]),
+        .slot_low           (slot_low),
+        .slot_high          (slot_high),
+        .arriving           (arriving),
+        .arrival            (arrival),
+        .front_count_next   (leave_count),
+        .read_pointer_next  (leave_read),
+        .write_pointer_next (leave_write),
+        .load               (leave_load),
+        .head_next          (leave_head),
+        .next_next          (leave_next),
+        .taken_half         (leave_taken),
+        .store              (leave_store)
+      );
+
+      mcr_front_next #(
+        .WIDTH (WIDTH)
+      ) u_stay (
+        .start              (1'b0),
+        .front_count        (front_count[v]),
+        .head_desc          (head_desc[v]),
+        .next_desc          (next_desc[v]),
+        .read_pointer       (read_pointer[v]),
+        .write_pointer      (write_pointer[v]),
+        .cached             (cached),
+        .cache_high         (cache_half[1]),
+        .slot_low           (slot_low),
+        .slot_high          (slot_high),
+        .arriving           (arriving),
+        .arrival            (arrival),
+        .front_count_next   (stay_count),
+        .read_pointer_next  (stay_read),
+        .write_pointer_next (stay_write),
+        .load               (stay_load),
+        .head_next          (stay_head),
+        .next_next          (stay_next),
+        .taken_half         (stay_taken),
+        .store              (stay_store)
+      );
+
+      assign taken_half[v] = pick[v] ? leave_taken : stay_taken;
+      assign store[v] = pick[v] ? leave_store : stay_store;
 
       // Read the store ahead while the front has room, or while its head can start now
       assign want[v] = (stored != 5'd0)
@@ -468,16 +535,16 @@ module mcr_branch #(
           read_pointer[v] <= 5'd0;
           write_pointer[v] <= 5'd0;
         end else begin
-          front_count[v] <= kept + {1'b0, absorb_first} + {1'b0, absorb_second} + {1'b0, bypass};
-          read_pointer[v] <= read_pointer[v] + {4'b0, absorb_first} + {4'b0, absorb_second};
-          write_pointer[v] <= write_pointer[v] + {4'b0, store[v]};
+          front_count[v] <= pick[v] ? leave_count : stay_count;
+          read_pointer[v] <= pick[v] ? leave_read : stay_read;
+          write_pointer[v] <= pick[v] ? leave_write : stay_write;
         end
       end
 
       always @(posedge gated_clk) begin
-        if (changed) begin
-          head_desc[v] <= head_next;
-          next_desc[v] <= next_next;
+        if (pick[v] ? leave_load : stay_load) begin
+          head_desc[v] <= pick[v] ? leave_head : stay_head;
+          next_desc[v] <= pick[v] ? leave_next : stay_next;
         end
       end
     end
