@@ -36,7 +36,6 @@ module mcr_reclaimer #(
   // Input registers
   reg [PORTS-1:0] port_valid;
   reg [8:0]       port_cell [0:PORTS-1];
-  reg [1:0]       port_vc [0:PORTS-1];
 
   integer port;
 
@@ -49,10 +48,8 @@ module mcr_reclaimer #(
 
   always @(posedge clk) begin
     for (port = 0; port < PORTS; port = port + 1) begin
-      if (release_valid[port]) begin
+      if (release_valid[port])
         port_cell[port] <= release_cell[port*9 +: 9];
-        port_vc[port] <= release_vc[port*2 +: 2];
-      end
     end
   end
 
@@ -250,16 +247,27 @@ module mcr_reclaimer #(
 
   assign freed = freed_count;
 
-  // References dropped per VC
+  // References dropped per VC, counted from the release ports so that the
+  // admission gets them from a register in the same cycle as port_valid
+  reg [3:0] dropping [0:3];
   reg [3:0] dropped [0:3];
   integer   vc;
   integer   source;
 
   always @(*) begin
     for (vc = 0; vc < 4; vc = vc + 1) begin
-      dropped[vc] = 4'd0;
+      dropping[vc] = 4'd0;
       for (source = 0; source < PORTS; source = source + 1)
-        dropped[vc] = dropped[vc] + {3'b0, port_valid[source] & (port_vc[source] == vc[1:0])};
+        dropping[vc] = dropping[vc] + {3'b0, release_valid[source] & (release_vc[source*2 +: 2] == vc[1:0])};
+    end
+  end
+
+  always @(posedge clk) begin
+    for (vc = 0; vc < 4; vc = vc + 1) begin
+      if (reset)
+        dropped[vc] <= 4'd0;
+      else
+        dropped[vc] <= dropping[vc];
     end
   end
 
