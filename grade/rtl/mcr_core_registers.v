@@ -72,6 +72,7 @@ module mcr_core_registers (
       wire        clear;
       wire        counter_clk;
       reg  [31:0] count;
+      reg         low_full;
 
       assign clear = write_request & (index == INDEX);
 
@@ -82,12 +83,19 @@ module mcr_core_registers (
         .gated_clk   (counter_clk)
       );
 
-      // A write clears the counter and drops an event of the same cycle
+      // A write clears the counter and drops an event of the same cycle. The
+      // increment is split in halves to be short, and low_full, which is set
+      // exactly when the low half is all ones, carries into the high half.
       always @(posedge counter_clk) begin
-        if (core_reset | clear)
+        if (core_reset | clear) begin
           count <= 32'd0;
-        else if (events[k])
-          count <= count + 32'd1;
+          low_full <= 1'b0;
+        end else if (events[k]) begin
+          count[15:0] <= count[15:0] + 16'd1;
+          low_full <= (count[15:0] == 16'hfffe);
+          if (low_full)
+            count[31:16] <= count[31:16] + 16'd1;
+        end
       end
 
       assign counts[32*k +: 32] = count;
