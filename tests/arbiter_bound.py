@@ -69,7 +69,11 @@ def jobs(group):
 # Pairs of the name that the job reads and the file it comes from
 def sources(entry, arguments, folder):
     rtl = arguments.release_rtl if entry["rtl"] == "release" else arguments.rtl
-    found = [(name, rtl / name) for name in SOURCES[entry["top"]]]
+    names = list(SOURCES[entry["top"]])
+    # The 1.2 GHz grade's branch takes its queue front from a module of its own
+    if entry["top"] == "branch_protocol" and (rtl / "mcr_front_next.v").exists():
+        names.insert(names.index("mcr_branch.v"), "mcr_front_next.v")
+    found = [(name, rtl / name) for name in names]
     if entry["mutation"]:
         target, old, new = MUTATIONS[entry["mutation"]]
         text = (rtl / target).read_text()
