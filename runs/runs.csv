@@ -25,3 +25,5 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 24,"52,054 cells, 8,635 registers",release sign-off of release 1.1 from a clean checkout (SIGNOFF PASS under --release),36.5,0.0,10.4,0,0,23926,"release 1.1 at commit f2897b5; layout of run 23; own check: scan-enable fanout missed"
 25,"52,054 cells, 8,635 registers",release 1.2 ECO sign-off with --record (SIGNOFF PASS and every own check),36.4,0.0,10.4,0,0,23955,"scan_en tree back within 24 pins a net on release 1.1's database: 8 SE pins moved by wiring, 250 tree buffers added, 682 nets rerouted; figures recorded at commit c8a0be0"
 26,"52,054 cells, 8,635 registers",release sign-off of release 1.2 from a clean checkout (SIGNOFF PASS under --release and every own check),36.4,0.0,10.4,0,0,23955,"release 1.2 at commit a8ad607; layout of run 25; make signoff exited 0"
+27,"52,161 cells, 8,635 registers",place_detail (census),-56.9,-1286.9,9.0,0,not run,not recorded,"1.2 GHz grade: release 1.2's RTL at 833 ps with the released floorplan and settings; census of the long paths (runs/run27.rst)"
+28,"52,143 cells, 8,635 registers","sign-off, electrical, clocks and slack only",34.7,0.0,11.7,0,not run,not recorded,"1.2 GHz grade flow (scan_en tree held and repaired with scan_en free, trees for wide inferred gates, route hold margin 14 ps) on release 1.2's RTL at 833 ps"

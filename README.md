@@ -102,6 +102,38 @@ patch, made for release 1.0's read service under contention described above.
 
 ![Routed layout of release 1.2](runs/run25_final.png)
 
+## The 1.2 GHz grade (in progress)
+
+The grade is a new implementation of release 1.2's function at 1.2 GHz (833 ps at the slow corner), in the same
+outline and with the same pins. Its RTL is the full tree in `grade/rtl/`, its constraints
+`constraints/func_1200.sdc`, its layout settings `flow/grade_1200.tcl` over the release's, and its sign-off
+configuration `signoff/mcr_1200.toml` (`mcr-1200`, with the locked limits). `grade/grade.mk` has its targets:
+`make census-1200`, `place-1200`, `flow-1200`, `bench-1200`, `case-1200`, `arbiter-bound-1200`, `rtl-diff-1200`
+and `signoff-1200`, all under `build/g1200`.
+
+Done so far:
+- The census of release 1.2's RTL at 833 ps (run 27, `runs/run27.rst`): 65 of 25,651 endpoints fail at
+  placement, worst -56.9 ps, 60 of them from the bank grant into the branch's next-state logic. The admission
+  loop has +41.6 ps.
+- Three RTL changes, one commit per census class, each leaving every port cycle for cycle as in release 1.2:
+  the branch prepares its next state for both outcomes of the read in flight (commit c2fd6dc), the reclaimer
+  registers its per-VC release counts (a84d69b), and the event counters carry in 16-bit halves (3a68aa7).
+  The admission loop stays a single cycle and was not changed. These figures come from a placement of the
+  grade's RTL with `make place-1200` at commit c2fd6dc's RTL, made while the changes were written and not yet
+  repeated as a numbered run: placed worst slack +6.6 ps and no failing endpoint, 55,119 cells at synthesis
+  against release 1.2's 52,054 (52,161 for release 1.2's RTL at 833 ps). The locked bench passes 12 of 12 runs at
+  0.833 ns on that RTL.
+- The layout flow now holds the scan_en tree against timing repair, repairs its slew with scan_en free, and
+  checks its fanout after every stage that repairs (`scan_enable_hold`, off for the releases, whose DEFs are
+  unchanged). Release 1.2's RTL taken through the grade's flow at 833 ps (run 28) passed the sign-off
+  command's slack, electrical and clock checks: setup +34.7 ps at the slow corner, hold +11.7 ps at the fast
+  corner in both modes.
+
+Open: the first full pass of the grade's own RTL (`make signoff-1200`) has not completed, so no sign-off
+figure of the grade's layout is recorded yet, nor its coverage and mutant results, own checks or run record
+against release 1.2's figures. RTL freeze of the grade is not declared. `make arbiter-bound-1200` and
+`make case-1200` were run on the final RTL only in an earlier working copy.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
