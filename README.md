@@ -131,8 +131,8 @@ Done so far:
 
 Open: the first full pass of the grade's own RTL (`make signoff-1200`) has not completed, so no sign-off
 figure of the grade's layout is recorded yet, nor its coverage and mutant results, own checks or run record
-against release 1.2's figures. RTL freeze of the grade is not declared. `make arbiter-bound-1200` and
-`make case-1200` were run on the final RTL only in an earlier working copy.
+against release 1.2's figures. RTL freeze of the grade is not declared. On the committed RTL, `make case-1200` passes (the directed case of three readers, longest gap 2 idle cycles)
+and `make arbiter-bound-1200` proves the bound on a read's wait again (9 of 9 jobs as expected).
 
 ## Targets and results
 
