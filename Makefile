@@ -33,12 +33,13 @@ early: design-files $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
 
 # design.json must list exactly the files of rtl/mcr.f, in its order
+DESIGN_JSON ?= design.json
 design-files:
 	@python3 -c 'import json, re, sys; \
 	listed = [re.sub(r"(//|#).*", "", line).strip() for line in open("$(RTL_LIST)")]; \
 	listed = [name for name in listed if name]; \
-	stated = json.load(open("design.json"))["files"]; \
-	sys.exit(0) if stated == listed else sys.exit("design.json files differ from $(RTL_LIST): %s against %s" % (stated, listed))'
+	stated = json.load(open("$(DESIGN_JSON)"))["files"]; \
+	sys.exit(0) if stated == listed else sys.exit("$(DESIGN_JSON) files differ from $(RTL_LIST): %s against %s" % (stated, listed))'
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.

@@ -131,6 +131,7 @@ signoff-1200: eco-src
 # bench at 833 ps, the directed case and the bound on a read's wait
 .PHONY: ci-1200-function
 ci-1200-function: eco-src
+	@$(MAKE) --no-print-directory design-files RTL_LIST=$(GRADE_RTL_LIST) DESIGN_JSON=grade/design.json
 	signoff run $(GRADE_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/grade_function -j 8
 
 ci-1200: ci-1200-function case-1200 arbiter-bound-1200
