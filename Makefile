@@ -20,6 +20,7 @@ include tools/power.mk
 include eco/eco.mk
 include eco2/eco2.mk
 include grade/grade.mk
+include grade/cases.mk
 
 .PHONY: all early design-files
 

@@ -1,7 +1,8 @@
 """Copy of rtl/ with one of the surviving mutants of the sign-off draw applied, for the testbench.
 
 The mutants of the release 1.1 bank arbiter apply to the patched copy that make eco-src writes, named
-with --rtl. Each changes one line of the arbiter in every bank.
+with --rtl. Each changes one line of the arbiter in every bank. The mutants named 1200-N are survivors
+of the 1.2 GHz grade's draw and apply to --rtl grade/rtl, each in the one instance that the draw named.
 
 With --lockstep the copy is built twice, unchanged and mutated, under module names of their own, and
 a wrapper named mcr runs both on the same inputs. The bench sees the unchanged outputs, and the
@@ -49,9 +50,9 @@ def mutant_25(files):
          "    .WIDTH (4),\n    .MUTANT (MUTANT)\n  ) u_read_order")
 
 
-def branch_parameter(files, number):
+def branch_parameter(files, number, branch=5):
     edit(files, "mcr_branch.v", "  parameter BANKS = 12\n", "  parameter BANKS = 12,\n  parameter MUTANT = 0\n")
-    edit(files, "mcr.v", "      mcr_branch #(\n", f"      mcr_branch #(\n        .MUTANT ((branch == 5) ? {number} : 0),\n")
+    edit(files, "mcr.v", "      mcr_branch #(\n", f"      mcr_branch #(\n        .MUTANT ((branch == {branch}) ? {number} : 0),\n")
 
 
 def track_reset(value):
@@ -92,6 +93,43 @@ def due_flip(files):
     edit(files, "mcr.v", "      mcr_bank_arbiter u_arbiter (",
          "      mcr_bank_arbiter #(\n        .MUTANT ((bank == 1) ? 1 : 0)\n      ) u_arbiter (")
 
+
+# Survivors of the 1.2 GHz grade's draw, on a copy of grade/rtl (--rtl grade/rtl)
+def front_next_parameter(files, number, branch, vc):
+    branch_parameter(files, number, branch)
+    edit(files, "mcr_front_next.v", "  parameter WIDTH = 20\n", "  parameter WIDTH = 20,\n  parameter MUTANT = 0\n")
+    edit(files, "mcr_branch.v", "        .WIDTH (WIDTH)\n      ) u_leave (",
+         f"        .WIDTH (WIDTH),\n        .MUTANT ((MUTANT == {number} && v == {vc}) ? {number} : 0)\n      ) u_leave (")
+
+
+def grade_3(files):
+    front_next_parameter(files, 3, branch=3, vc=2)
+    edit(files, "mcr_front_next.v", "assign absorb_second = absorb_first & ~odd & cache_high & (kept == 2'd0);",
+         "assign absorb_second = ((MUTANT == 3) ? 1'b0 : (absorb_first & ~odd & cache_high)) & (kept == 2'd0);")
+
+
+def grade_30(files):
+    front_next_parameter(files, 30, branch=1, vc=1)
+    edit(files, "mcr_front_next.v", "assign next_next = (kept == 2'd2) ? next_desc",
+         "assign next_next = ((MUTANT == 30) ? 1'b0 : (kept == 2'd2)) ? next_desc")
+
+
+def grade_20(files):
+    edit(files, "mcr_desc_ram.v", "module mcr_desc_ram (", "module mcr_desc_ram #(\n  parameter MUTANT = 0\n) (")
+    edit(files, "mcr_desc_ram.v", "    .wen_in    (write),", "    .wen_in    ((MUTANT == 20) ? 1'b1 : write),")
+    edit(files, "mcr.v", "      mcr_desc_ram u_queue_ram (", "      mcr_desc_ram #(\n        .MUTANT ((branch == 2) ? 20 : 0)\n      ) u_queue_ram (")
+
+
+def grade_28(files):
+    branch_parameter(files, 28, branch=4)
+    edit(files, "mcr_branch.v", "assign queue_write = |store;", "assign queue_write = |(store | ((MUTANT == 28) ? 4'b0010 : 4'b0000));")
+
+
+def grade_94(files):
+    branch_parameter(files, 94, branch=5)
+    edit(files, "mcr_branch.v", "        track_cell[vc] <= 9'd0;", "        track_cell[vc] <= (MUTANT == 94) ? 9'h1ff : 9'd0;")
+
+
 MUTANTS = {
     "none": lambda files: None,
     "4": mutant_4,
@@ -106,6 +144,12 @@ MUTANTS = {
     "due-five": arbiter_line(GROUP_UPDATE, "      due <= ((|kept) ? kept : lost) & 8'hdf;\n"),
     "due-flip": due_flip,
     "refused-granted": arbiter_line("assign lost = asked & ~grant;", "assign lost = asked;"),
+    "1200-3": grade_3,
+    "1200-20": grade_20,
+    "1200-28": grade_28,
+    "1200-30": grade_30,
+    "1200-94": grade_94,
+    "1200-97": mutant_94,
 }
 
 
