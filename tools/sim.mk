@@ -11,3 +11,26 @@ bench-poppy:
 	@mkdir -p $(POPPY_BENCH_DIR)/runs
 	@$(foreach run,$(TB_RUNS),$(POPPY_BENCH) $(call tb_plusargs,$(run)) +period_ns=$(TB_PERIOD_NS) > $(POPPY_BENCH_DIR)/runs/$(run).log 2>&1;) true
 	$(call tb_summary,$(POPPY_BENCH_DIR)/runs)
+
+# Survivors that no case can reach: each copy runs beside the grade's RTL under every run of the locked bench in the
+# simulator (tests/mutant_copy.py --lockstep), and the target passes when no output of the two ever differs
+CASES_1200_UNREACHED = 1200-20 1200-28 1200-30 1200-94 1200-97
+
+.PHONY: cases-1200-lockstep
+
+cases-1200-lockstep: $(ECO_SOURCES)
+	@same=0; differ=0; \
+	for mutant in $(CASES_1200_UNREACHED); do \
+	  folder=$(CASES_1200_DIR)/lockstep/$$mutant; \
+	  rm -rf $$folder; \
+	  if python3 -B tests/mutant_copy.py $$mutant $$folder --lockstep --rtl grade/rtl \
+	     && $(MAKE) --no-print-directory bench-poppy TB_RTL_LIST=$$folder/mcr.f TB_FILES="$(ECO_TB_FILES)" \
+	          POPPY_BENCH_DIR=$$folder/poppy TB_PERIOD_NS=$(GRADE_PERIOD_NS) > $$folder.log 2>&1; then \
+	    same=$$((same + 1)); echo "SAME $$mutant: $$(grep '^[0-9]* passed' $$folder.log)"; \
+	  else \
+	    differ=$$((differ + 1)); echo "DIFFERS $$mutant: $$(grep '^[0-9]* passed' $$folder.log || tail -n 1 $$folder.log)"; \
+	    grep '^FAIL ' $$folder.log | cut -c 1-150 | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	echo "$$same without a difference, $$differ with one"; \
+	[ $$differ -eq 0 ]
