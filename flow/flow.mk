@@ -168,13 +168,15 @@ CELL_SHARE = python3 scripts/cell_share.py
 
 handoff-figures: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/reports
-	@for corner in slow fast; do \
-	  FIGURES_CORNER=$$corner FIGURES_SPEF=$(FINAL_SPEF) $(CLOCK_FIGURES) > $(FLOW_DIR)/reports/clock_figures_$$corner.txt 2>&1; \
-	  status=$$?; grep -E '^(clock figures|PASS|FAIL)' $(FLOW_DIR)/reports/clock_figures_$$corner.txt; \
-	  [ $$status -eq 0 ] || exit $$status; \
-	done
-	$(CELL_SHARE) hold --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(HOLD_SHARE_LIMIT)
-	$(CELL_SHARE) slvt --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(SLVT_SHARE_LIMIT)
+	@failed=""; \
+	for corner in slow fast; do \
+	  FIGURES_CORNER=$$corner FIGURES_SPEF=$(FINAL_SPEF) $(CLOCK_FIGURES) > $(FLOW_DIR)/reports/clock_figures_$$corner.txt 2>&1 || \
+	    failed="$$failed clock-figures-$$corner"; \
+	  grep -E '^(clock figures|PASS|FAIL)' $(FLOW_DIR)/reports/clock_figures_$$corner.txt; \
+	done; \
+	$(CELL_SHARE) hold --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(HOLD_SHARE_LIMIT) || failed="$$failed hold-share"; \
+	$(CELL_SHARE) slvt --def $(FINAL_DEF) --lef-dir $(FIGURES_LEF_DIR) --limit $(SLVT_SHARE_LIMIT) || failed="$$failed slvt-share"; \
+	if [ -n "$$failed" ]; then echo "handoff-figures: failed:$$failed"; exit 1; fi
 
 handoff-figures-fail: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 	@mkdir -p $(FLOW_DIR)/altered

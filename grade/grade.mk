@@ -21,7 +21,7 @@ GRADE_FILES = RTL_LIST=$(GRADE_RTL_LIST) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_FILES)
 
 .PHONY: synth-1200 place-1200 flow-1200 bench-1200 case-1200 arbiter-bound-1200 equiv-1200 rtl-diff-1200 \
-  census-1200 census-1200-grade census-1200-routed census-1200-fails signoff-1200 early-1200 ci-1200
+  census-1200 census-1200-grade census-1200-routed census-1200-fails signoff-1200 own-checks-1200 early-1200 ci-1200
 
 synth-1200:
 	@$(GRADE_MAKE) synth
@@ -116,16 +116,31 @@ GRADE_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(GRADE_FINAL_DEF)" "s
   "reset-x RESET_NETLISTS='$(GRADE_DIR)/synth/mcr.v $(GRADE_FINAL_NETLIST)'" idle-power
 GRADE_SIGNOFF_FLAGS ?=
 
+# $(call grade_own_checks,FAILED) runs feeds-check and each own check, and adds the name of each that fails to the
+# shell variable FAILED. A check's arguments are split as the shell would, so that quoted values stay whole.
+define grade_own_checks
+$(GRADE_MAKE) feeds-check FEEDS_DEF=$(GRADE_FINAL_DEF) || $(1)="$$$(1) feeds-check"; \
+for check in $(GRADE_OWN_CHECKS); do \
+  eval "set -- $$check"; \
+  $(GRADE_MAKE) "$$@" || $(1)="$$$(1) $$1"; \
+done
+endef
+
 signoff-1200: eco-src
 	@$(GRADE_MAKE) gds
 	@failed=""; \
-	$(GRADE_MAKE) feeds-check FEEDS_DEF=$(GRADE_FINAL_DEF) || failed="$$failed feeds-check"; \
 	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || failed="$$failed sign-off"; \
-	for check in $(GRADE_OWN_CHECKS); do \
-	  eval $(GRADE_MAKE) $$check || failed="$$failed $${check%% *}"; \
-	done; \
+	$(call grade_own_checks,failed); \
 	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1200: the sign-off command and every own check passed"
+
+# The own checks alone, on the grade's present layout
+own-checks-1200: eco-src
+	@$(GRADE_MAKE) gds
+	@failed=""; \
+	$(call grade_own_checks,failed); \
+	if [ -n "$$failed" ]; then echo "own-checks-1200: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-1200: every own check passed"
 
 # Continuous integration of the grade: the sign-off command's function checks on the grade's RTL with the locked
 # bench at 833 ps, the directed case and the bound on a read's wait
@@ -134,4 +149,4 @@ ci-1200-function: eco-src
 	@$(MAKE) --no-print-directory design-files RTL_LIST=$(GRADE_RTL_LIST) DESIGN_JSON=grade/design.json
 	signoff run $(GRADE_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/grade_function -j 8
 
-ci-1200: ci-1200-function case-1200 arbiter-bound-1200
+ci-1200: ci-1200-function case-1200 cases-1200 cases-1200-mutants arbiter-bound-1200

@@ -96,20 +96,16 @@ def bench_run(arguments, files, name):
     return figures(log), seconds
 
 
-def rising_edge(ns, period_ps):
-    """The one rising edge of the bench's clock inside the whole nanosecond that the bench printed."""
+def rising_edges(ns, period_ps):
+    """The rising edges of the bench's clock inside the whole nanosecond that the bench printed."""
     # The bench starts its clock low for the rounded-up half period, so its rising edges are at low + k * period.
     low = period_ps - period_ps // 2
     first = max(0, math.ceil((ns * 1000 - low) / period_ps))
     edges = [low + k * period_ps for k in range(first, first + 3)]
-    edges = [edge for edge in edges if ns * 1000 <= edge < ns * 1000 + 1000]
-    if len(edges) != 1:
-        raise CannotRun('%d rising edges of the clock fall within %d ns, so the window cannot be placed' %
-                        (len(edges), ns))
-    return edges[0]
+    return [edge for edge in edges if ns * 1000 <= edge < ns * 1000 + 1000]
 
 
-def windows(gate, rtl, period_ps):
+def windows(gate, rtl, period_ps, notes):
     found = {}
     for window in WINDOWS:
         bounds = []
@@ -119,10 +115,19 @@ def windows(gate, rtl, period_ps):
                 raise CannotRun('the netlist run printed no FIGURE %s' % name)
             if gate[name] != rtl.get(name):
                 raise CannotRun('the netlist run gives %s %s, the RTL run %s' % (name, gate[name], rtl.get(name)))
-            bounds.append(rising_edge(int(gate[name]), period_ps))
-        start, end = bounds
-        if end <= start or (end - start) % period_ps:
-            raise CannotRun('the %s window, %d ps to %d ps, is no whole number of cycles' % (window, start, end))
+            bounds.append(rising_edges(int(gate[name]), period_ps))
+        # The bench prints whole nanoseconds. Below a 1 ns period two edges can share one. The window then takes
+        # the earliest pair of edges a whole number of cycles apart, which keeps its length and may sit one cycle
+        # before the bench's.
+        pairs = [(start, end) for start in bounds[0] for end in bounds[1] if end > start and (end - start) % period_ps == 0]
+        if not pairs:
+            raise CannotRun('the %s window cannot be placed: no rising edges a whole number of cycles apart in the '
+                            'bench\'s %s and %s ns (%s, %s)' % (window, gate['%s_start_ns' % window],
+                                                               gate['%s_end_ns' % window], bounds[0], bounds[1]))
+        start, end = pairs[0]
+        if len(pairs) > 1:
+            notes.append('the %s window starts at %d ps, the first of the edges %s in the bench\'s %s ns, and may sit '
+                         'one cycle early' % (window, start, bounds[0], gate['%s_start_ns' % window]))
         found[window] = {'start_ps': start, 'end_ps': end, 'cycles': (end - start) // period_ps}
     return found
 
@@ -375,7 +380,10 @@ def check(arguments):
     files = [models] + [os.path.abspath(path) for path in arguments.models] + [netlist_path] + \
         [os.path.abspath(path) for path in arguments.bench]
     gate, seconds['netlist'] = bench_run(arguments, files, 'netlist')
-    bounds = windows(gate, rtl, period_ps)
+    notes = []
+    bounds = windows(gate, rtl, period_ps, notes)
+    for note in notes:
+        print('note: %s' % note)
     print('idle-power: the netlist passes the bench in %.0f s with the windows of the RTL run: %s' %
           (seconds['netlist'], ', '.join('%s %d to %d ps (%d cycles)' % (window, bounds[window]['start_ps'],
                                           bounds[window]['end_ps'], bounds[window]['cycles']) for window in WINDOWS)))
