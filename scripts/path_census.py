@@ -69,7 +69,7 @@ def main():
     parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--bin-ps", type=float, default=25.0)
     parser.add_argument("--near-percent", type=float, default=5.0, help="also count endpoints within this share of the period")
-    parser.add_argument("--worst", help="file to write each class's worst endpoint into, one 'class pin' a line")
+    parser.add_argument("--worst", help="file to write each class's worst path into, one 'class end clock start' a line")
     args = parser.parse_args()
 
     endpoints = []
@@ -120,7 +120,7 @@ def main():
     if args.worst:
         with open(args.worst, "w") as worst_file:
             for name, items in sorted(classes.items(), key=lambda item: min(s for s, *_ in item[1])):
-                worst_file.write(f"{name.replace(' ', '_')}\t{min(items)[2]}\t{min(items)[4]}\n")
+                worst_file.write(f"{name.replace(' ', '_')}\t{min(items)[2]}\t{min(items)[4]}\t{min(items)[1]}\n")
     print()
     for name in sorted(classes):
         print(f"  {name}: {between[name]}")

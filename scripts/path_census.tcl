@@ -30,19 +30,28 @@ if {[info exists ::env(CENSUS_WORST)]} {
     close $channel
     set report $::env(CENSUS_WORST).rpt
     file delete $report
-    foreach line $listed {
-        lassign [split $line \t] class pin clock
-        set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    # Each line names the class's worst path by its end and its start, so that the report shows that path and
+    # not the worst of the end's clock group: a crossing bounded by set_max_delay has a group of its own.
+    proc census_pin {name} {
+        set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
         if {[llength $found] == 0} {
-            set found [get_ports -quiet $pin]
+            set found [get_ports -quiet $name]
         }
         if {[llength $found] == 0} {
-            flow_fail "census: no pin $pin"
+            flow_fail "census: no pin $name"
+        }
+        return $found
+    }
+    foreach line $listed {
+        lassign [split $line \t] class pin clock start
+        if {$start eq ""} {
+            flow_fail "census: no start in the line '$line'"
         }
         set channel [open $report a]
         puts $channel "# class $class"
         close $channel
-        report_checks -path_delay max -to $found -path_group $clock -fields {slew capacitance fanout} -digits 1 -format full >> $report
+        report_checks -path_delay max -through [census_pin $start] -to [census_pin $pin] \
+            -fields {slew capacitance fanout} -digits 1 -format full >> $report
     }
     puts "census: the worst path of [llength $listed] classes written to $::env(CENSUS_WORST).rpt"
     exit 0
