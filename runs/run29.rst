@@ -144,7 +144,7 @@ Other findings
 - Mutant survivors: one of the six (branch 3, VC 2, in ``mcr_front_next``) is answered by the new directed case
   ``tests/cases/tb_store_refill.sv``; the other five are listed in ``tests/cases/README.rst`` as unreachable.
 
-Worst path of each class on the routed layout (``build/g1200/census-run29/worst.txt.rpt``, routed parasitics,
+Worst path of each class on the routed layout (``run29_worst_paths.txt`` beside this record, routed parasitics,
 propagated clocks, slow corner):
 
 .. list-table::
