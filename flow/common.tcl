@@ -513,15 +513,17 @@ proc check_scan_enable_fanout {stage} {
 }
 
 # Under case analysis the timer gives the scan_en tree no slew, so repair_design -case_ports leaves the stitched
-# tree's long nets as they are, and sign-off, which times them, found 23 of its pins over the 320 ps limit. With
-# scan_enable_hold set, the tree is repaired once more with scan_en free.
+# tree's long nets as they are, and sign-off, which times them, found 23 of its pins over the 320 ps limit. The
+# same held for scan_mode's nets to the clock gates' test enables (4 pins over, run 29). With scan_enable_hold
+# set, both are repaired once more with scan_en and scan_mode free; both are 0 in the functional constraints.
 proc repair_scan_enable_slew {value parasitics} {
     if {!$::scan_enable_hold} {
         return
     }
-    unset_case_analysis [get_ports $::scan_enable_port]
+    set ports [get_ports [list $::scan_enable_port $::scan_mode_port]]
+    unset_case_analysis $ports
     estimate_parasitics $parasitics
     repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
-    set_case_analysis $value [get_ports $::scan_enable_port]
+    set_case_analysis $value $ports
     estimate_parasitics $parasitics
 }

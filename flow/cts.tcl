@@ -319,7 +319,9 @@ detailed_placement
 # Subtrees whose latest sink is early against the latest of the whole clock get pad buffers, in rounds with
 # the parasitics estimated again between them. A pad buffer is counted at the upper end of its delay, so that
 # no round overshoots the latest sink and makes it later.
+# With clock_fabric_target core, hclk's subtrees are padded to clk's latest sink instead of their own.
 set pad_serial 0
+set core_latest ""
 foreach net [list $clock_pin_net $fabric_net] {
     set name [[lindex [$net getBTerms] 0] getName]
     for {set round 0} {$round < $clock_balance_rounds} {incr round} {
@@ -330,7 +332,13 @@ foreach net [list $clock_pin_net $fabric_net] {
         foreach iterm [load_pins $net] {
             subtree_span $iterm $latencies spans
         }
-        set added [pad_subtrees $net $latencies $spans $high $clock_balance_tolerance $clock_pad_delay clock_pad_$name]
+        set target $high
+        if {$net eq $clock_pin_net} {
+            set core_latest $high
+        } elseif {$clock_fabric_target eq "core"} {
+            set target [expr {max($high, $core_latest)}]
+        }
+        set added [pad_subtrees $net $latencies $spans $target $clock_balance_tolerance $clock_pad_delay clock_pad_$name]
         puts [format "clock tree: %s round %d, %d sinks from %.1f to %.1f ps (skew %.1f), %d pad buffers added" \
             $name $round $count $low $high $skew $added]
         if {$added == 0} {

@@ -179,6 +179,9 @@ set clock_balance_tolerance 20
 set clock_balance_rounds 6
 # Upper end of a pad buffer's delay at the slow corner, in ps
 set clock_pad_delay 24.0
+# What hclk's subtrees are padded to: its own latest sink (fabric), or clk's latest sink (core), so that the
+# shift mode, which times both clocks from one tester edge, needs no hold padding between them
+set clock_fabric_target fabric
 
 # Repair behind the tree
 # Setup keeps a margin for the routed wires. Hold repair stops at a tenth of the cells as buffers, so the share of
