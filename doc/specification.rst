@@ -509,7 +509,8 @@ Internal interfaces
      - reg: one-cycle pulse of freed cells
    * - ``release_count``, ``freed``
      - reclaimer to admission
-     - comb references dropped per VC, reg count of cells freed
+     - comb references dropped per VC, reg count of cells freed; the 1.2 GHz grade registers
+       ``release_count`` (see below), and the admission sees the same count at the same edge
    * - ``read_bank`` (one-hot), ``read_row``
      - branch to arbiters
      - reg: one request a cycle
@@ -525,3 +526,11 @@ Internal interfaces
    * - ``clock_enable``
      - each unit to its gate
      - comb for the coming edge, ORed with the core reset at the top
+
+The 1.2 GHz speed grade (``grade/rtl``) keeps every port and every cycle of this table as seen at the units'
+registers, and changes three internals, one for each class of long path in its census: the reclaimer decodes
+each VC's dropped references from its release inputs straight into a register, in the cycle in which release
+1.2 decodes them from its input registers, so ``release_count`` is a register and reaches the admission at the
+same edge; each branch prepares its next state for both outcomes of the read in flight, and the bank grant only
+selects between them; the event counters increment in 16-bit halves with a registered carry, so a counter reads
+the same value in every cycle.
