@@ -37,6 +37,9 @@ repair_scan_enable_slew 0 -global_routing
 hold_scan_enable_tree 1
 repair_timing -setup -setup_margin $route_setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+if {$route_repair_after_hold} {
+    repair_design -case_ports -slew_margin $slew_margin -cap_margin $slew_margin
+}
 hold_scan_enable_tree 0
 detailed_placement
 global_route -end_incremental

@@ -18,3 +18,7 @@ set route_hold_margin 18
 # slow corner, which the crossings' one-period bound in the functional mode could not hold (run 29: -162 ps,
 # 122 endpoints). hclk is padded to clk's latest sink instead.
 set clock_fabric_target core
+
+# A hold buffer of the repair on the global routes drove the 16 write-mask pins of a queue SRAM with a 493 ps edge
+# at the slow corner (run 30), and nothing repaired slew after it.
+set route_repair_after_hold 1

@@ -209,6 +209,8 @@ set eco_trim_margin 12
 # route must end with no violation, and a route that has not closed after the time limit stops the stage.
 set route_setup_margin 5
 set route_hold_margin 5
+# Slew and load repair once more behind the hold repair on the global routes
+set route_repair_after_hold 0
 set route_time_limit 3600
 set extraction_rules $platform_dir/rcx_patterns.rules
 # Fill of every threshold flavour, since a filler must match the implant of the cells beside it
