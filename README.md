@@ -102,37 +102,41 @@ patch, made for release 1.0's read service under contention described above.
 
 ![Routed layout of release 1.2](runs/run25_final.png)
 
-## The 1.2 GHz grade (in progress)
+## The 1.2 GHz grade (RTL frozen, not released)
 
 The grade is a new implementation of release 1.2's function at 1.2 GHz (833 ps at the slow corner), in the same
 outline and with the same pins. Its RTL is the full tree in `grade/rtl/`, its constraints
 `constraints/func_1200.sdc`, its layout settings `flow/grade_1200.tcl` over the release's, and its sign-off
-configuration `signoff/mcr_1200.toml` (`mcr-1200`, with the locked limits). `grade/grade.mk` has its targets:
-`make census-1200`, `place-1200`, `flow-1200`, `bench-1200`, `case-1200`, `arbiter-bound-1200`, `rtl-diff-1200`
-and `signoff-1200`, all under `build/g1200`.
+configuration `signoff/mcr_1200.toml` (`mcr-1200`, with the locked limits). `grade/grade.mk` and
+`grade/cases.mk` have its targets, all under `build/g1200`: `make census-1200`, `census-1200-routed`,
+`place-1200`, `flow-1200`, `bench-1200`, `case-1200`, `cases-1200`, `cases-1200-mutants`, `arbiter-bound-1200`,
+`rtl-diff-1200`, `own-checks-1200` and `signoff-1200` (the sign-off command in both modes and every own check).
 
-Done so far:
-- The census of release 1.2's RTL at 833 ps (run 27, `runs/run27.rst`): 65 of 25,651 endpoints fail at
+Closed:
+- The census of release 1.2's RTL at 833 ps (run 27, `runs/run27.rst`): 65 of 25,651 endpoints failed at
   placement, worst -56.9 ps, 60 of them from the bank grant into the branch's next-state logic. The admission
-  loop has +41.6 ps.
+  loop had +41.6 ps.
 - Three RTL changes, one commit per census class, each leaving every port cycle for cycle as in release 1.2:
-  the branch prepares its next state for both outcomes of the read in flight (commit c2fd6dc), the reclaimer
-  registers its per-VC release counts (a84d69b), and the event counters carry in 16-bit halves (3a68aa7).
-  The admission loop stays a single cycle and was not changed. These figures come from a placement of the
-  grade's RTL with `make place-1200` at commit c2fd6dc's RTL, made while the changes were written and not yet
-  repeated as a numbered run: placed worst slack +6.6 ps and no failing endpoint, 55,119 cells at synthesis
-  against release 1.2's 52,054 (52,161 for release 1.2's RTL at 833 ps). The locked bench passes 12 of 12 runs at
-  0.833 ns on that RTL.
-- The layout flow now holds the scan_en tree against timing repair, repairs its slew with scan_en free, and
-  checks its fanout after every stage that repairs (`scan_enable_hold`, off for the releases, whose DEFs are
-  unchanged). Release 1.2's RTL taken through the grade's flow at 833 ps (run 28) passed the sign-off
-  command's slack, electrical and clock checks: setup +34.7 ps at the slow corner, hold +11.7 ps at the fast
-  corner in both modes.
+  the branch prepares its next state for both outcomes of the read in flight (c2fd6dc), the reclaimer registers
+  its per-VC release counts (a84d69b), and the event counters carry in 16-bit halves (3a68aa7). The admission
+  loop stays a single cycle. Synthesis gives 55,101 cells against release 1.2's 52,054.
+- The first full pass (run 29, `runs/run29.rst`) failed sign-off on crossings from hclk into clk (-162.4 ps)
+  and on scan_mode's slew, and the own check on insertion delay (371.1 ps). The causes were in the layout flow:
+  shift-mode hold padding on the crossings, no slew repair of scan_mode's nets, and extra trees under wide clock
+  gates. Runs 30 and 31 fixed them in the flow with the RTL unchanged (`runs/run31.rst`).
+- Run 31 (commit bdf479b): `SIGNOFF PASS mcr-1200` and every own check passed. Setup +43.4 ps at the slow corner,
+  hold +13.2 ps at the fast corner, power 152.1 mW, IR drop 1.75% / 2.39%, clk insertion 295.7 ps and skew
+  44.2 ps, idle ratio 4.15%, hold-buffer share 5.84%, SLVT 3.32%, head latency 7 cycles and fanout-4 rate 1,000
+  per 1,000 cycles with the locked bench at 0.833 ns.
+- RTL freeze of the grade at commit 3a68aa7, declared with run 31 (`runs/rtl_freeze_1200.rst`).
+- Mutants on the grade's RTL: one survivor is answered by the directed case `tests/cases/tb_store_refill.sv`,
+  and five are listed as unreachable in `tests/cases/README.rst`.
+- CI runs the grade's function checks with the locked bench at 0.833 ns, its directed cases and the bound on a
+  read's wait.
 
-Open: the first full pass of the grade's own RTL (`make signoff-1200`) has not completed, so no sign-off
-figure of the grade's layout is recorded yet, nor its coverage and mutant results, own checks or run record
-against release 1.2's figures. RTL freeze of the grade is not declared. On the committed RTL, `make case-1200` passes (the directed case of three readers, longest gap 2 idle cycles)
-and `make arbiter-bound-1200` proves the bound on a read's wait again (9 of 9 jobs as expected).
+Open: closure and release of the grade, its hand-off views (`make views-1200` does not exist yet), a hold ECO in
+the functional mode in place of the 18 ps route hold margin that covers one port path, and hclk's insertion
+delay, which now matches clk's (287 ps) rather than release 1.2's.
 
 ## Targets and results
 
