@@ -115,8 +115,10 @@ period::
     u_config.u_core_registers.g_cap[*] to u_admission       0     2     40.2       0.0     17  ...
     admission loop: worst slack 120.9 ps, u_admission.outstanding[2][0]$_SDFF_PP0_/QN -> u_admission.free_count[9]$_SDFF_PP0_/D
 
-The scan_en tree kept its 444 buffers with no net over 24 SE pins after every stage that repairs and on the final
-database. Scan shift, four-state reset on both netlists, and the floorplan and scan check on the final DEF
+The block, bank and branch gates stand at the taps of the clock spine, next to the root, as in the releases
+(``cts`` log: taps west, channel_0 to channel_4 and config with 36 design gates between them), and the idle
+ratio stays near release 1.2's. The scan_en tree kept its 444 buffers with no net over 24 SE pins after every
+stage that repairs and on the final database. Scan shift, four-state reset on both netlists, and the floorplan and scan check on the final DEF
 passed. Release 1.0's routed DEF was rebuilt with the same hash after each change of the flow's scripts.
 
 Costs and open points
