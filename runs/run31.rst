@@ -27,7 +27,12 @@ added two buffers on that net, and ``make signoff-1200 GRADE_SIGNOFF_FLAGS=--rec
     signoff-1200: the sign-off command and every own check passed
 
 ``--record`` wrote run 31's figures to ``runs/signoff.csv`` under ``mcr-1200``, in place of run 29's. The record
-check was therefore written, not compared, in this run.
+check was therefore written, not compared, in this run. ``make signoff-1200`` was then run once more on the same
+layout at the committed state (commit 7ea7b06), with the record compared, and exited 0::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mcr-1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff-1200: the sign-off command and every own check passed
 
 Figures
 -------

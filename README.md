@@ -124,7 +124,8 @@ Closed:
   and on scan_mode's slew, and the own check on insertion delay (371.1 ps). The causes were in the layout flow:
   shift-mode hold padding on the crossings, no slew repair of scan_mode's nets, and extra trees under wide clock
   gates. Runs 30 and 31 fixed them in the flow with the RTL unchanged (`runs/run31.rst`).
-- Run 31 (commit bdf479b): `SIGNOFF PASS mcr-1200` and every own check passed. Setup +43.4 ps at the slow corner,
+- Run 31 (commit bdf479b): `SIGNOFF PASS mcr-1200` and every own check passed, and `make signoff-1200` exited 0
+  when repeated at commit 7ea7b06 with the record compared (29 passed). Setup +43.4 ps at the slow corner,
   hold +13.2 ps at the fast corner, power 152.1 mW, IR drop 1.75% / 2.39%, clk insertion 295.7 ps and skew
   44.2 ps, idle ratio 4.15%, hold-buffer share 5.84%, SLVT 3.32%, head latency 7 cycles and fanout-4 rate 1,000
   per 1,000 cycles with the locked bench at 0.833 ns.
