@@ -20,8 +20,16 @@ proc read_extracted {sdc stage} {
     set ::clock_tree_built 1
     read_constraints $sdc
 }
-read_extracted $shift_sdc eco_before
-report_corner_summary eco "shift mode, extracted, before the ECO"
+# With eco_function_hold, the functional mode's hold is repaired first, on the same parasitics, so that the repair
+# on the global routes needs no margin for what routing takes from a few paths. Its constraints are read first and
+# taken off by the first new mode, so that neither mode times with the other's.
+if {$eco_function_hold} {
+    read_extracted $func_sdc eco_before
+    report_corner_summary eco "functional mode, extracted, before the ECO"
+} else {
+    read_extracted $shift_sdc eco_before
+    report_corner_summary eco "shift mode, extracted, before the ECO"
+}
 
 # Repair
 set before [dict create]
@@ -31,6 +39,14 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 set_dont_touch [clock_tree_cells]
 hold_scan_enable_tree 1
+if {$eco_function_hold} {
+    repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+    report_corner_summary eco "functional mode, after its hold repair"
+    set_mode shift
+    read_constraints $shift_sdc
+    set_propagated_clock [all_clocks]
+    report_corner_summary eco "shift mode, extracted, before its hold repair"
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 hold_scan_enable_tree 0
 unset_dont_touch [clock_tree_cells]

@@ -211,6 +211,9 @@ COMMITTED_VIEWS = $(addprefix $(VIEWS_DIR)/,mcr.lef mcr_slow.lib mcr_fast.lib)
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,mcr.gds mcr.v mcr_slow.spef mcr_fast.spef) $(VIEW_SDC) $(COMMITTED_VIEWS)
 VIEW_INPUTS = $(VIEW_FLOW_DIR)/final.odb $(FINAL_SPEF) flow/views.tcl $(FLOW_SETTINGS)
 VIEW_SESSION = $(VIEW_ENVIRONMENT) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) flow/views.tcl
+# Each mode's source constraints
+MODE_SDC_func = $(SYNTH_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 # make views builds the views of the current release (eco/eco.mk); layout-views those of VIEW_FLOW_DIR
 .PHONY: layout-views views-1.0 views-check views-check-fails views-commit
@@ -220,7 +223,7 @@ views-1.0: layout-views
 # $(call view_sdc,MODE,CORNER)
 define view_sdc
 $(VIEWS_DIR)/mcr_$(1)_$(2).sdc: private THREADS = 1
-$(VIEWS_DIR)/mcr_$(1)_$(2).sdc: $(VIEW_INPUTS) constraints/$(1).sdc
+$(VIEWS_DIR)/mcr_$(1)_$(2).sdc: $(VIEW_INPUTS) $(MODE_SDC_$(1))
 	@mkdir -p $(VIEW_FLOW_DIR)/logs
 	FLOW_VIEW_CORNER=$(2) FLOW_VIEW_MODE=$(1) $$(VIEW_SESSION) > $(VIEW_FLOW_DIR)/logs/views_$(1)_$(2).log 2>&1 || \
 	  { tail -20 $(VIEW_FLOW_DIR)/logs/views_$(1)_$(2).log; exit 1; }
@@ -274,7 +277,7 @@ views-commit: $(COMMITTED_VIEWS)
 # resolved constraint file against its source, in one session each, and against sign-off's slacks.
 # views-check-fails runs the same on altered copies and must see each fail.
 VIEWS_CHECK_DIR ?= build/views-check
-VIEWS_SIGNOFF_REPORT ?= build/signoff/mcr/report.json
+VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 CHECK_VIEWS = python3 scripts/check_views.py
 # $(call view_timing,CORNER,KIND,SDC,OUT)
 view_timing = CHECK_CORNER=$(1) CHECK_KIND=$(2) CHECK_SDC=$(abspath $(3)) CHECK_SPEF=$(abspath $(VIEWS_DIR)/mcr_$(1).spef) \
@@ -285,8 +288,9 @@ views-check: private THREADS = 1
 views-check: $(VIEW_FILES) $(FINAL_DEF)
 	@mkdir -p $(VIEWS_CHECK_DIR)/sessions
 	@for mode in func shift; do for corner in slow fast; do \
+	  source=$(MODE_SDC_func); [ $$mode = shift ] && source=$(MODE_SDC_shift); \
 	  $(call view_timing,$$corner,slack,$(VIEWS_DIR)/mcr_$${mode}_$$corner.sdc,$(VIEWS_CHECK_DIR)/sessions/$$mode.$$corner.resolved.txt); \
-	  $(call view_timing,$$corner,slack,constraints/$$mode.sdc,$(VIEWS_CHECK_DIR)/sessions/$$mode.$$corner.source.txt); \
+	  $(call view_timing,$$corner,slack,$$source,$(VIEWS_CHECK_DIR)/sessions/$$mode.$$corner.source.txt); \
 	done; done
 	@$(call view_timing,fast,slack,$(VIEWS_DIR)/mcr_func_slow.sdc,$(VIEWS_CHECK_DIR)/sessions/func.fast.crossed.txt)
 	@for corner in slow fast; do \
@@ -369,8 +373,11 @@ feeds-check-fails: $(FEEDS_DEF)
 # hand-off views and figures, and the own checks of the routed netlist (floorplan and scan targets, scan shift,
 # four-state reset, idle power). All run even when one fails, and the target fails if any does. make signoff
 # (eco/eco.mk) does the same for the current release, whose layout is the ECO on this one.
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, which later runs are held to.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, which later runs are held to. Each release
+# has its own name there (mcr-1.0, mcr-1.1, mcr for release 1.2, mcr-1200 for the grade), so each is held to the
+# figures recorded at its own release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT = build/signoff/mcr_1.0
 SIGNOFF_OWN_CHECKS = layout-views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
   "reset-x RESET_NETLISTS='$(SYNTH_NETLIST) $(FINAL_NETLIST)'" idle-power
 
@@ -378,7 +385,7 @@ signoff-1.0: $(FINAL_GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) $(COMMITTE
 	@mkdir -p $(FLOW_DIR)/reports
 	@failed=""; \
 	$(MAKE) --no-print-directory feeds-check || failed="$$failed feeds-check"; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  eval $(MAKE) --no-print-directory $$check || failed="$$failed $${check%% *}"; \
 	done; \

@@ -9,15 +9,17 @@ set scan_enable_hold 1
 # typical corner on a trial layout.
 
 # Hold at the fast corner came out 9.6 ps after routing with the release's margins (run 28), under the 10 ps
-# that the block keeps for the tile. At 14 ps, scan_in[1]'s path into the hclk chain still read 8.7 ps in sign-off
-# (trial layout), since routing took 4 ps of what repair left at global route and sign-off reads 1 ps less.
-set route_hold_margin 18
+# that the block keeps for the tile: routing takes up to 4 ps of what repair leaves at global route, and sign-off
+# reads about 1 ps less than the flow. The repair on the global routes keeps 14 ps, and the ECO on the routed
+# database repairs what routing left under 12 ps, in the functional mode as well as in the shift mode. At 18 ps on
+# the global routes (run 31), the one path that 14 ps left short, scan_in[1] into the hclk chain, had cost 2,629
+# more hold buffers across the block.
+set route_hold_margin 14
+set eco_hold_margin 12
+set eco_function_hold 1
 
-# hclk's 54 registers came out 240 ps before clk's 8,600 at the slow corner. The shift mode times both clocks
-# from one tester edge, so every functional path from hclk into clk took hold padding there, up to 440 ps at the
-# slow corner, which the crossings' one-period bound in the functional mode could not hold (run 29: -162 ps,
-# 122 endpoints). hclk is padded to clk's latest sink instead.
-set clock_fabric_target core
+# hclk's tree takes its own length. The grade's shift mode takes the hold check off the functional crossings
+# between the two clocks (constraints/shift_1200.sdc), which the tester's one edge had padded for hold (run 29).
 
 # A hold buffer of the repair on the global routes drove the 16 write-mask pins of a queue SRAM with a 493 ps edge
 # at the slow corner (run 30), and nothing repaired slew after it.

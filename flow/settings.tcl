@@ -202,6 +202,8 @@ set eco_hold_margin 5
 set eco_hold_ports {scan_in* rst_n hresetn}
 set trim_ports {scan_in*}
 set eco_trim_margin 12
+# The ECO repairs hold in the functional mode as well (the 1.2 GHz grade)
+set eco_function_hold 0
 
 # Routing
 # The router's own capacity per layer. The platform's cut of a quarter on every layer left 534 tracks of

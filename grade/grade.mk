@@ -6,6 +6,7 @@ GRADE_DIR = build/g1200
 GRADE_RTL_LIST = grade/rtl/mcr.f
 GRADE_RTL_FILES = $(shell sed -e 's@//.*@@' $(GRADE_RTL_LIST))
 GRADE_SDC = constraints/func_1200.sdc
+GRADE_SHIFT_SDC = constraints/shift_1200.sdc
 GRADE_PERIOD_NS = 0.833
 GRADE_SETTINGS = flow/grade_1200.tcl
 GRADE_CONFIG = signoff/mcr_1200.toml
@@ -13,7 +14,7 @@ GRADE_SIGNOFF_OUT = build/signoff/mcr_1200
 GRADE_FLOW_DIR = $(GRADE_DIR)/flow
 
 # The release's make targets on the grade's files
-GRADE_FILES = RTL_LIST=$(GRADE_RTL_LIST) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) FLOW_DIR=$(GRADE_FLOW_DIR) \
+GRADE_FILES = RTL_LIST=$(GRADE_RTL_LIST) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) FLOW_DIR=$(GRADE_FLOW_DIR) \
   FLOW_SETTINGS="$(FLOW_SETTINGS) $(GRADE_SETTINGS) flow/scan_enable_tree.tcl" \
   FLOW_EXTRA_ENVIRONMENT=FLOW_GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)) EQUIV_DIR=$(GRADE_DIR)/equiv \
   CHECKS_DIR=$(GRADE_DIR)/checks TB_DIR=$(GRADE_DIR)/tb TB_RTL_LIST=$(GRADE_RTL_LIST) TB_FILES="$(ECO_TB_FILES)" \
@@ -105,6 +106,64 @@ census-1200-fails: $(CENSUS_DIR)/census.tsv
 	    echo "census-1200-fails: the class report did not stop on a slack of 'x' (exit $$status)"; exit 1; fi
 	@echo "census-1200-fails: the class report stops on a broken line, as it must"
 
+# The shift mode's exception on the functional crossings, listed by the timer on the grade's routed layout
+# (scripts/shift_crossings.tcl): it must name exactly the crossing endpoints and no chain link.
+# shift-crossings-1200-fails runs it on two altered copies of the constraints, one naming a chain link and one
+# leaving the counters out, and must see both fail.
+SHIFT_CROSSINGS_DIR = $(GRADE_DIR)/shift_crossings
+RELEASE_SHIFT_SDC = constraints/shift.sdc
+# $(call shift_crossings,SDC,OUT)
+shift_crossings = FLOW_BUILD=$(abspath $(GRADE_FLOW_DIR)) FLOW_SDC=$(abspath $(GRADE_SDC)) FLOW_SHIFT_SDC=$(abspath $(1)) \
+  FLOW_GRADE_SETTINGS=$(abspath $(GRADE_SETTINGS)) CROSS_BASE_SDC=$(abspath $(RELEASE_SHIFT_SDC)) CROSS_SDC=$(abspath $(1)) \
+  CROSS_OUT=$(abspath $(2)) taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/shift_crossings.tcl > $(2).log 2>&1
+
+.PHONY: shift-crossings-1200 shift-crossings-1200-fails
+shift-crossings-1200: private THREADS = 4
+shift-crossings-1200:
+	@mkdir -p $(SHIFT_CROSSINGS_DIR)
+	@$(call shift_crossings,$(GRADE_SHIFT_SDC),$(SHIFT_CROSSINGS_DIR)/listing.txt); status=$$?; \
+	  grep -v '^[a-z]*->[a-z]* u_' $(SHIFT_CROSSINGS_DIR)/listing.txt 2>/dev/null || tail -5 $(SHIFT_CROSSINGS_DIR)/listing.txt.log; \
+	  echo "shift-crossings-1200: listing in $(SHIFT_CROSSINGS_DIR)/listing.txt"; exit $$status
+
+shift-crossings-1200-fails: private THREADS = 4
+shift-crossings-1200-fails:
+	@mkdir -p $(SHIFT_CROSSINGS_DIR)/altered
+	@sed -e 's@^    u_config.u_cdc.fabric_read_data_q\*/D@&\n    u_config.u_cdc.fabric_read_data_q*/SI@' $(GRADE_SHIFT_SDC) > $(SHIFT_CROSSINGS_DIR)/altered/chain_link.sdc
+	@sed -e '/g_counter\*\.count\*\/D/d' $(GRADE_SHIFT_SDC) > $(SHIFT_CROSSINGS_DIR)/altered/no_counters.sdc
+	@for name in chain_link no_counters; do \
+	  if cmp -s $(GRADE_SHIFT_SDC) $(SHIFT_CROSSINGS_DIR)/altered/$$name.sdc; then \
+	    echo "shift-crossings-1200-fails: $$name.sdc was not altered"; exit 1; fi; \
+	  $(call shift_crossings,$(SHIFT_CROSSINGS_DIR)/altered/$$name.sdc,$(SHIFT_CROSSINGS_DIR)/altered/$$name.txt); \
+	  status=$$?; grep -m 2 '^FAULT' $(SHIFT_CROSSINGS_DIR)/altered/$$name.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q '^shift-crossings: FAIL' $(SHIFT_CROSSINGS_DIR)/altered/$$name.txt; then \
+	    echo "shift-crossings-1200-fails: the listing did not fail on $$name.sdc (exit $$status)"; exit 1; fi; \
+	  echo "shift-crossings-1200-fails: the listing fails on $$name.sdc, as it must"; \
+	done
+
+# Hand-off views of the grade, built from its final database as make views builds release 1.2's, with the view
+# check against the grade's sign-off report. views-commit-1200 copies the LEF and Liberty models to grade/views.
+GRADE_VIEW_OVERRIDES = VIEWS_CHECK_DIR=$(GRADE_DIR)/views-check VIEWS_SIGNOFF_REPORT=$(GRADE_SIGNOFF_OUT)/report.json \
+  VIEWS_COMMIT_DIR=grade/views
+
+.PHONY: views-1200 views-commit-1200 views-diff-1200
+views-1200: eco-src
+	@$(GRADE_MAKE) gds
+	@$(GRADE_MAKE) layout-views $(GRADE_VIEW_OVERRIDES)
+
+views-commit-1200:
+	@$(GRADE_MAKE) views-commit $(GRADE_VIEW_OVERRIDES)
+
+# The grade's committed views against release 1.2's: the LEF line by line, then each Liberty model arc by arc at
+# one point (scripts/liberty_diff.py)
+views-diff-1200:
+	@mkdir -p $(GRADE_DIR)
+	@diff eco2/views/mcr.lef grade/views/mcr.lef > $(GRADE_DIR)/lef.diff; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "views-diff-1200: the LEF is identical to release 1.2's"; \
+	elif [ $$status -eq 1 ]; then echo "views-diff-1200: the LEF differs from release 1.2's in $$(grep -c '^[<>]' $(GRADE_DIR)/lef.diff) lines:"; \
+	  cat $(GRADE_DIR)/lef.diff; \
+	else exit 1; fi
+	@for corner in slow fast; do python3 -B scripts/liberty_diff.py eco2/views/mcr_$$corner.lib grade/views/mcr_$$corner.lib || exit 1; done
+
 # Sign-off of the grade
 # The whole layout to GDS, the feed-point check, the sign-off command with the grade's configuration, and the own
 # checks on the grade's routed netlist: clock insertion and skew at both corners, hold-buffer and SLVT shares,
@@ -113,7 +172,7 @@ census-1200-fails: $(CENSUS_DIR)/census.tsv
 GRADE_FINAL_DEF = $(GRADE_FLOW_DIR)/final.def
 GRADE_FINAL_NETLIST = $(GRADE_FLOW_DIR)/final.v
 GRADE_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(GRADE_FINAL_DEF)" "scan-shift SCAN_NETLIST=$(GRADE_FINAL_NETLIST)" \
-  "reset-x RESET_NETLISTS='$(GRADE_DIR)/synth/mcr.v $(GRADE_FINAL_NETLIST)'" idle-power
+  "reset-x RESET_NETLISTS='$(GRADE_DIR)/synth/mcr.v $(GRADE_FINAL_NETLIST)'" idle-power shift-crossings-1200
 GRADE_SIGNOFF_FLAGS ?=
 
 # $(call grade_own_checks,FAILED) runs feeds-check and each own check, and adds the name of each that fails to the
@@ -129,7 +188,7 @@ endef
 signoff-1200: eco-src
 	@$(GRADE_MAKE) gds
 	@failed=""; \
-	signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || failed="$$failed sign-off"; \
 	$(call grade_own_checks,failed); \
 	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1200: the sign-off command and every own check passed"
