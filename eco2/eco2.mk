@@ -153,14 +153,14 @@ ECO2_OWN_CHECKS = eco2-check eco-check scan-enable-timing layout-views handoff-f
   "scan-shift SCAN_NETLIST=$(ECO2_FINAL_NETLIST)" "reset-x RESET_NETLISTS='$(ECO_SYNTH_NETLIST) $(ECO2_FINAL_NETLIST)'" \
   idle-power
 
-.PHONY: views views-commit-eco2 signoff
+.PHONY: views views-commit-eco2 signoff signoff-1.2
 views: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SPEF)
 	$(MAKE) --no-print-directory layout-views $(ECO2_OVERRIDES)
 
 views-commit-eco2: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_SPEF)
 	$(MAKE) --no-print-directory views-commit $(ECO2_OVERRIDES)
 
-signoff: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SPEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)
+signoff-1.2: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SPEF) $(ECO_SYNTH_NETLIST) $(ECO_SOURCES)
 	@mkdir -p $(ECO2_FLOW_DIR)/reports
 	$(MAKE) --no-print-directory $(ECO2_OVERRIDES) $(addprefix $(ECO2_FLOW_DIR)/views/,mcr.lef mcr_slow.lib mcr_fast.lib)
 	@failed=""; \
@@ -170,8 +170,17 @@ signoff: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SPEF) 
 	for check in $(ECO2_OWN_CHECKS); do \
 	  eval $(MAKE) --no-print-directory $(ECO2_OVERRIDES) $$check || failed="$$failed $${check%% *}"; \
 	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1.2: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.2: the sign-off command and every own check passed"
+
+# Both products, release 1.2 (mcr) and the 1.2 GHz grade (mcr-1200), one after the other, since two sign-off runs
+# side by side ran the machine out of memory. SIGNOFF_FLAGS reaches both.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-1.2 || failed="$$failed signoff-1.2"; \
+	$(MAKE) --no-print-directory signoff-1200 || failed="$$failed signoff-1200"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off command and every own check passed"
+	echo "signoff: both products passed the sign-off command and every own check"
 
 # Picture of the ECO's final DEF, drawn by OpenROAD without a display
 .PHONY: eco2-picture

@@ -39,3 +39,43 @@ mcr-1200,setup_slack_ns,0.0434
 mcr-1200,synth_cells,55101
 mcr-1200,timed_endpoints,42576
 mcr-1200,wire_length_um,848813
+mcr-1.0,bench_busy_end_ns,5827
+mcr-1.0,bench_busy_start_ns,2063
+mcr-1.0,bench_fanout4_flits_per_kcycle,1000
+mcr-1.0,bench_fanout4_single_flits_per_kcycle,1000
+mcr-1.0,bench_idle_end_ns,1122
+mcr-1.0,bench_idle_start_ns,181
+mcr-1.0,bench_unloaded_head_latency_cycles,7
+mcr-1.0,cell_area_um2,8854.94
+mcr-1.0,core_area_um2,47013.4
+mcr-1.0,die_area_um2,48945.7
+mcr-1.0,excepted_endpoints,9355
+mcr-1.0,exceptions,11
+mcr-1.0,hold_slack_ns,0.01003
+mcr-1.0,max_delays_ns,3.132
+mcr-1.0,period_ns,0.941
+mcr-1.0,power_mw,141.034
+mcr-1.0,setup_slack_ns,0.036532
+mcr-1.0,synth_cells,51636
+mcr-1.0,timed_endpoints,41899
+mcr-1.0,wire_length_um,826222
+mcr-1.1,bench_busy_end_ns,5827
+mcr-1.1,bench_busy_start_ns,2063
+mcr-1.1,bench_fanout4_flits_per_kcycle,1000
+mcr-1.1,bench_fanout4_single_flits_per_kcycle,1000
+mcr-1.1,bench_idle_end_ns,1122
+mcr-1.1,bench_idle_start_ns,181
+mcr-1.1,bench_unloaded_head_latency_cycles,7
+mcr-1.1,cell_area_um2,9063.73
+mcr-1.1,core_area_um2,47013.4
+mcr-1.1,die_area_um2,48945.7
+mcr-1.1,excepted_endpoints,9679
+mcr-1.1,exceptions,11
+mcr-1.1,hold_slack_ns,0.010408
+mcr-1.1,max_delays_ns,3.132
+mcr-1.1,period_ns,0.941
+mcr-1.1,power_mw,141.858
+mcr-1.1,setup_slack_ns,0.036454
+mcr-1.1,synth_cells,52054
+mcr-1.1,timed_endpoints,42541
+mcr-1.1,wire_length_um,902651

@@ -1,4 +1,5 @@
 include = ["signoff/mcr.limits.toml", "signoff/mcr.feeds.toml"]
+name = "mcr-1.0"
 design = "design.json"
 
 # Another layout folder for a trial run: signoff run signoff/mcr.toml -D flow=FOLDER

@@ -1,5 +1,5 @@
 include = ["signoff/mcr.limits.toml", "signoff/mcr.feeds.toml", "signoff/mcr_eco.frozen.toml"]
-name = "mcr"
+name = "mcr-1.1"
 design = "eco/design.json"
 
 # Release 1.1: the bank arbiter ECO on the release 1.0 database, with its own RTL copy, bench and layout folder.
