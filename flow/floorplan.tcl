@@ -193,6 +193,49 @@ set_io_pin_constraint -pin_names [list $scan_enable_port $scan_mode_port] \
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance $pin_min_distance -min_distance_in_tracks -corner_avoidance $pin_corner_avoidance
 
+# With pin_template, every signal pin then takes the layer, place and size that it has in that abstract, so that
+# a new implementation keeps a released block's pins
+if {$pin_template ne ""} {
+    set channel [open $pin_template]
+    set shapes [dict create]
+    set name ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set use ""
+            set layer ""
+        } elseif {$name eq ""} {
+            continue
+        } elseif {[regexp {^\s+USE (\S+) ;} $line -> use]} {
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+            if {$use eq "SIGNAL"} {
+                dict lappend shapes $name [list $layer $x0 $y0 $x1 $y1]
+            }
+        } elseif {$line eq "  END $name"} {
+            set name ""
+        }
+    }
+    close $channel
+    set placed 0
+    dict for {name rectangles} $shapes {
+        if {[llength $rectangles] != 1} {
+            flow_fail "pin $name in $pin_template is not one rectangle"
+        }
+        if {[[block] findBTerm $name] eq "NULL"} {
+            flow_fail "pin $name of $pin_template is no port of the design"
+        }
+        lassign [lindex $rectangles 0] layer x0 y0 x1 y1
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        incr placed
+    }
+    set ports [llength [lsearch -all -inline -not -regexp [lmap bterm [[block] getBTerms] {$bterm getName}] {^(VDD|VSS)$}]]
+    if {$placed != $ports} {
+        flow_fail "$pin_template places $placed signal pins, and the design has $ports"
+    }
+    puts "pins: all $placed signal pins placed as in $pin_template"
+}
+
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

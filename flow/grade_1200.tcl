@@ -24,3 +24,7 @@ set eco_function_hold 1
 # A hold buffer of the repair on the global routes drove the 16 write-mask pins of a queue SRAM with a 493 ps edge
 # at the slow corner (run 30), and nothing repaired slew after it.
 set route_repair_after_hold 1
+
+# Release 1.2's pins, layer, place and size, from its committed abstract, so that the tile takes the grade in its
+# place without routing its links again. The floorplan's own pin placement gave 1,289 of the 1,456 signal pins other places (run 32).
+set pin_template [file join $repo_dir eco2 views mcr.lef]

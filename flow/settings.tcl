@@ -88,6 +88,8 @@ set tap_distance 25
 # Floorplan: pins
 # The north and south strips are cut into four branch segments each across the bank row's width.
 set pin_min_distance 2
+# An abstract whose signal pins the floorplan copies after its own pin placement; none for the releases
+set pin_template ""
 set pin_corner_avoidance 2.16
 
 # Power grid
