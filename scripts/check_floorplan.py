@@ -20,6 +20,10 @@ class Unreadable(Exception):
 
 
 # Settings
+# Repair also inverts with the kit's clock inverters (CKINVDC), on data nets too
+INVERTERS = ("INV", "CKINV")
+
+
 def read_settings(path):
     values = {}
     with open(path) as handle:
@@ -428,7 +432,7 @@ def check_scan(report, design, masters, settings):
             cell = master(source[0])
             if cell.startswith(("BUF", "HB")):
                 net_name = net_of.get((source[0], "A"))
-            elif cell.startswith("INV"):
+            elif cell.startswith(INVERTERS):
                 edge = "fall" if edge == "rise" else "rise"
                 net_name = net_of.get((source[0], "A"))
             elif cell.startswith("ICG"):
@@ -455,7 +459,7 @@ def check_scan(report, design, masters, settings):
             for component, pin in loads(name):
                 if component in scan_flops and pin == "SI":
                     following.append(component)
-                elif depth < 16 and master(component).startswith(("BUF", "INV", "HB")):
+                elif depth < 16 and master(component).startswith(("BUF", "HB") + INVERTERS):
                     frontier.append((net_of.get((component, "Y")), depth + 1))
         return following, reaches_port
 
@@ -539,7 +543,7 @@ def check_scan(report, design, masters, settings):
             elif master(component).startswith(("BUF", "HB")):
                 buffers += 1
                 frontier.append((net_of.get((component, "Y")), inverted))
-            elif master(component).startswith("INV"):
+            elif master(component).startswith(INVERTERS):
                 buffers += 1
                 frontier.append((net_of.get((component, "Y")), 1 - inverted))
     if scan_flops - reached:
