@@ -66,16 +66,16 @@ mcr-1200,bench_fanout4_single_flits_per_kcycle,1000
 mcr-1200,bench_idle_end_ns,995
 mcr-1200,bench_idle_start_ns,162
 mcr-1200,bench_unloaded_head_latency_cycles,7
-mcr-1200,cell_area_um2,9401.05
+mcr-1200,cell_area_um2,9465.03
 mcr-1200,core_area_um2,47013.4
 mcr-1200,die_area_um2,48945.7
 mcr-1200,excepted_endpoints,10218
 mcr-1200,exceptions,13
-mcr-1200,hold_slack_ns,0.013226
+mcr-1200,hold_slack_ns,0.011934
 mcr-1200,max_delays_ns,2.916
 mcr-1200,period_ns,0.833
-mcr-1200,power_mw,152.148
-mcr-1200,setup_slack_ns,0.040098
+mcr-1200,power_mw,152.769
+mcr-1200,setup_slack_ns,0.044477
 mcr-1200,synth_cells,55101
 mcr-1200,timed_endpoints,42576
-mcr-1200,wire_length_um,842772
+mcr-1200,wire_length_um,855187
