@@ -5,10 +5,118 @@ Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
 behaviour itself is in the interface specification. Figures below the
-sections on releases 1.2 and 1.1 are from layout run 16 unless a row says
+sections on releases 2.0, 1.2 and 1.1 are from layout run 16 unless a row says
 otherwise, and the release run of release 1.0 (commit 21c1849) repeated
 every one of them on the same layout. Releases 1.1 and 1.2 change them only
-as their sections list.
+as their sections list, and the 1.2 GHz grade (release 2.0) as its section
+lists.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is a second product beside release 1.2, not a change to it. It runs release 1.2's function with the
+core clock at 833 ps (1.2 GHz) at the slow corner, in the same outline and with the same pins. Its RTL is a
+retimed copy (``grade/rtl``), and its layout is a new implementation. The figures below are from sign-off run 33
+(commit def0128) and its view check, against release 1.2's run 25.
+
+What the tile must change to take the grade in place of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Core clock period at the slow corner
+     - 941 ps
+     - 833 ps (``hclk`` stays at 2.5 ns)
+   * - Outline, pins, pin order, ports
+     - as below
+     - unchanged: the floorplan takes release 1.2's abstract as its pin template, and the grade's LEF is
+       identical to release 1.2's (``make views-diff-1200``)
+   * - ``clk`` insertion, mean / latest, slow
+     - 267.5 / 293.0 ps
+     - 280.8 / 305.6 ps
+   * - ``clk`` insertion, mean / latest, fast
+     - 178.0 / 195.7 ps
+     - 184.4 / 203.3 ps
+   * - ``hclk`` insertion, mean / latest, slow
+     - 129.5 / 139.2 ps (latest from run 16)
+     - 153.3 / 164.6 ps
+   * - ``hclk`` insertion, mean / latest, fast
+     - 75.7 / 81.1 ps (latest from run 16)
+     - 94.2 / 100.7 ps
+   * - ``clk`` skew, slow / fast
+     - 34.7 / 37.1 ps
+     - 37.5 / 35.0 ps
+   * - Link and AHB budgets at the block
+     - as in Link budgets and margins
+     - the same figures in ps, now within an 833 ps cycle; met in sign-off in both modes
+   * - Setup slack, functional mode, SS / TT / FF
+     - +36.4 / +262.4 / +305.7 ps
+     - +44.5 / +146.8 / +191.4 ps
+   * - Hold slack, both modes, FF (10 ps kept for the tile)
+     - +10.4 ps
+     - +11.9 ps
+   * - Power on the busy window (TT), SRAM macros of it
+     - 141.9 mW at 941 ps, 115.0 mW
+     - 152.8 mW at 833 ps, 122.2 mW
+   * - Standard-cell idle power against busy (TT)
+     - 4.10%
+     - 4.32%
+   * - Static IR drop, VDD / VSS, with the bump plan below
+     - 1.48% / 2.04%
+     - 1.87% / 2.27%
+
+Mean is the average arrival at the registers that sign-off uses for the port budgets, and latest the latest
+register or SRAM clock pin from our own figures script, both on the routed netlist with extracted parasitics. The
+tile balances its trees to these figures. ``hclk`` arrives about 20 ps later than in release 1.2, and ``clk`` about
+13 ps (slow corner).
+
+The Liberty models of the grade differ from release 1.2's by a median of 6.8 ps (slow) and 3.4 ps (fast) over
+10,540 tables, each compared at 20 ps and 5.76 fF (``make views-diff-1200``). At the ports, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.2
+     - Release 2.0
+   * - ``in_data`` setup against ``clk``, worst
+     - -74.0 ps
+     - -58.6 ps
+   * - ``in_valid`` setup against ``clk``
+     - -35.2 ps
+     - -66.8 ps
+   * - ``eg<b>_credit`` setup against ``clk``, worst
+     - -16.5 ps
+     - -22.4 ps
+   * - ``eg<b>_data`` clock to output, latest
+     - 449.1 ps
+     - 450.5 ps
+   * - ``in_credit`` clock to output, latest
+     - 437.6 ps
+     - 436.9 ps
+   * - ``ahb_hrdata`` clock to output, latest
+     - 360.0 ps
+     - 385.0 ps
+   * - ``ahb_hwdata`` setup against ``hclk``, worst
+     - -2.4 ps
+     - +7.1 ps
+
+The largest changes are on the arcs of ``hresetn`` against ``clk`` and of ``rst_n`` against ``hclk`` (up to
+248 ps). Both are asynchronous into the other clock's synchronizer, and the block's own constraints bound them
+with ``set_max_delay`` and no hold check. Release 1.2's shift mode had padded ``hresetn``'s path into the core's
+synchronizer for hold, and the grade's takes that check off (its crossing exception). The tile should keep these
+two inputs asynchronous to the other clock, as the block's constraints do, and not time them by these arcs.
+
+The grade's views come from ``make views-1200`` into ``build/g1200/flow/views``, with the same names as release
+1.2's: ``mcr.gds``, ``mcr.lef``, ``mcr_slow.lib`` and ``mcr_fast.lib`` (each written in a session of its own
+corner), ``mcr.v``, ``mcr_slow.spef`` and ``mcr_fast.spef``, and the resolved constraints
+``mcr_func_slow.sdc`` to ``mcr_shift_fast.sdc``. The committed LEF and Liberty models stand in ``grade/views/``.
+The source constraints are ``constraints/func_1200.sdc`` and ``constraints/shift_1200.sdc``. The grade's shift mode
+differs from release 1.2's by one exception: the functional crossings between ``clk`` and ``hclk`` have no hold
+check there, since no shift cycle captures them.
 
 Release 1.2
 -----------

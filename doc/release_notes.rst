@@ -1,0 +1,404 @@
+Release notes
+=============
+
+Polokwane-MCR was released three times at 1.0625 GHz. Release 1.0 is the
+first implementation, and releases 1.1 and 1.2 are each an ECO on the routed
+database of the release before them. Release 2.0 is the 1.2 GHz grade, a new
+implementation of release 1.2's function in the same outline and with the
+same pins. Every figure below names the run that made it, and the run
+records hold the full reports. The present targets and figures are on the
+`front page <../README.md>`__ of the repository.
+
+Release 2.0 (1.2 GHz grade)
+---------------------------
+
+Release 2.0 is the 1.2 GHz grade, commit db151ce. Its RTL is the grade's, frozen at commit 3a68aa7, and its
+figures are those of run 33 at commit def0128, which its release run 34 repeated on the same final DEF
+(`release record of release 2.0 <../runs/release-2.0.rst>`__). It is signed off as ``mcr-1200`` beside release 1.2
+(``mcr``), and ``make signoff`` signs off both, one after the other.
+
+After the RTL freeze, three things changed in the flow and the constraints, none in the RTL:
+
+- The grade's shift mode (``constraints/shift_1200.sdc``) takes the hold check off the 465 functional crossing
+  endpoints between ``clk`` and ``hclk``, by name, since no shift cycle captures them. ``make
+  shift-crossings-1200`` shows from the timer that the exception names exactly those endpoints and no chain link.
+  ``hclk``'s tree then took its own length again, 164.6 ps at the slow corner against run 31's 287.0 ps
+  (`Run 32 <../runs/run32.rst>`__).
+- The hold margin on the global routes went back from 18 ps to 14 ps, and the ECO on the routed database repairs
+  hold to 12 ps in the functional mode as well as the shift mode. The hold buffers fell from 7,064 (5.84%) in run
+  31 to 6,210 (5.26%) in run 33.
+- The floorplan takes release 1.2's committed abstract as its pin template, so the grade's LEF is identical to
+  release 1.2's. Run 32 had 1,289 of the 1,456 signal pins elsewhere (`Run 33 <../runs/run33.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 25)
+     - Grade, run 31
+     - Release 2.0 (run 33)
+   * - Core clock period at the slow corner
+     - 941 ps
+     - 833 ps
+     - 833 ps
+   * - Setup slack, functional mode, SS
+     - +36.4 ps
+     - +43.4 ps
+     - +44.5 ps
+   * - Hold slack, both modes, FF
+     - +10.4 ps
+     - +13.2 ps
+     - +11.9 ps
+   * - Hold buffers, area share / SLVT share
+     - 3.88% / 7.11%
+     - 7,064, 5.84% / 3.32%
+     - 6,210, 5.26% / 4.79%
+   * - Routed standard cells
+     - 65,588
+     - 69,537
+     - 68,907
+   * - Power on the busy window (TT)
+     - 141.9 mW
+     - 152.1 mW
+     - 152.8 mW
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 2.04%
+     - 1.75% / 2.39%
+     - 1.87% / 2.27%
+   * - clk insertion, slow / fast
+     - 293.0 / 195.7 ps
+     - 295.7 / 192.4 ps
+     - 305.6 / 203.3 ps
+   * - hclk insertion, slow / fast
+     - 139.2 / 81.1 ps (run 16)
+     - 287.0 / 161.4 ps
+     - 164.6 / 100.7 ps
+   * - Signal pins where release 1.2 has them
+     - all
+     - not compared
+     - all 1,456
+
+What the tile must change to take the grade is in the integration notes, section Release 2.0, the 1.2 GHz grade.
+
+Open at release 2.0:
+
+- Hold at the fast corner keeps 1.9 ps over the 10 ps kept for the tile (scan_in[7] into the ingress chain, run
+  33).
+- The hold-buffer share (5.26%) stays above release 1.2's 3.88%, and the ECO on the routed database adds about
+  1,800 cells.
+- The crossing exception names its pins by pattern, and the error registers' pattern rests on the cell suffix that
+  synthesis gives. The listing fails if a new netlist moves a pin in or out of it.
+- ``make shift-crossings-1200-fails`` needs a routed layout, so CI does not run it.
+- The grade's five mutant survivors that no port reaches stay listed in `Directed cases
+  <../tests/cases/README.rst>`__.
+- The SRAM views are abstract and typical-only, so the SRAM paths, the power and the IR drop are estimates, and
+  the IR drop rests on the assumed bump plan. The DRC deck runs on the windows that the sign-off command draws.
+
+The 1.2 GHz grade before its release
+------------------------------------
+
+The grade runs release 1.2's function at 1.2 GHz (833 ps at the slow
+corner). Its RTL is the full tree in ``grade/rtl/``, its constraints are
+``constraints/func_1200.sdc``, its layout settings ``flow/grade_1200.tcl``
+are read over the release's, and its sign-off configuration is
+``signoff/mcr_1200.toml`` (``mcr-1200``, with the locked limits).
+``grade/grade.mk`` and ``grade/cases.mk`` hold its targets, which all build
+under ``build/g1200``:
+
+- ``make census-1200`` and ``census-1200-routed`` time every endpoint and sort
+  the failing ones into classes.
+- ``place-1200`` and ``flow-1200`` run the layout.
+- ``bench-1200``, ``case-1200``, ``cases-1200``, ``cases-1200-mutants`` and
+  ``arbiter-bound-1200`` run the bench, the directed cases and the proof of a
+  read's wait.
+- ``rtl-diff-1200`` shows the RTL's difference from release 1.2's by unit.
+- ``own-checks-1200`` runs the own checks alone, and ``signoff-1200`` runs the
+  sign-off command in both modes and every own check.
+
+We started with a census of release 1.2's RTL at 833 ps (run 27, recorded
+with commit e2846b5). At placement 65 of 25,651 endpoints failed, the worst
+by 56.9 ps, and 60 of them ran from the bank grant into the branch's
+next-state logic. The admission loop had +41.6 ps.
+
+Three RTL changes followed, one commit per census class, and each left every
+port cycle for cycle as in release 1.2. In c2fd6dc the branch prepares its
+next state for both outcomes of the read in flight. In a84d69b the reclaimer
+registers its per-VC release counts. In 3a68aa7 the event counters carry in
+16-bit halves. The admission loop stays a single cycle.
+
+The first full pass (run 29, on the grade's RTL at commit df94e65) failed
+sign-off on the crossings from hclk into clk (-162.4 ps) and on scan_mode's
+slew, and it failed the own check on insertion delay (371.1 ps). Synthesis
+gave 55,101 cells, against release 1.2's 52,054 in run 25. The causes lay in
+the layout flow. Shift-mode hold padding sat on the crossings, scan_mode's
+nets had no slew repair, and wide clock gates had extra trees under them.
+Runs 30 (commit 619f72f) and 31 (commit bdf479b) fixed these in the flow with
+the RTL unchanged, as `Runs 30 and 31 <../runs/run31.rst>`__ describes.
+
+Run 31 ended ``SIGNOFF PASS mcr-1200`` and every own check passed. ``make
+signoff-1200`` was repeated on the same layout at commit 7ea7b06 with the
+record compared (29 passed) and exited 0. The table gives the figures of both
+passes, and the bench figures come from the locked bench at 0.833 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 29 (RTL at df94e65)
+     - Run 31 (commit bdf479b)
+   * - Setup slack, functional mode, slow corner
+     - -162.4 ps
+     - +43.4 ps
+   * - Hold slack, fast corner
+     - +9.6 ps
+     - +13.2 ps
+   * - Power on the busy window (TT)
+     - 154.3 mW
+     - 152.1 mW
+   * - Static IR drop, VDD / VSS
+     - 1.96% / 2.45%
+     - 1.75% / 2.39%
+   * - clk insertion delay and skew, slow corner
+     - 371.1 ps, 44.3 ps
+     - 295.7 ps, 44.2 ps
+   * - hclk insertion delay, slow corner
+     - 144.4 ps
+     - 287.0 ps
+   * - Standard-cell idle power against busy (TT)
+     - 4.31%
+     - 4.15%
+   * - Hold-buffer area share / SLVT cell share
+     - 6.81% / 4.68%
+     - 5.84% / 3.32%
+   * - Head latency / fanout-4 rate
+     - 7 cycles / 1,000 per 1,000 cycles
+     - 7 cycles / 1,000 per 1,000 cycles
+   * - Coverage, lines / branches, mutants caught, all / control
+     - 99.6% / 97.4%, 86.7% / 90.0%
+     - 99.6% / 97.4%, 86.7% / 90.0%
+
+The grade's RTL was frozen at commit 3a68aa7, and the freeze was declared
+with run 31 (`RTL freeze of the 1.2 GHz grade <../runs/rtl_freeze_1200.rst>`__).
+Of the mutant survivors on the grade's RTL, one is answered by the directed
+case ``tests/cases/tb_store_refill.sv``, and the other five are listed as
+unreachable in `Directed cases <../tests/cases/README.rst>`__. CI
+runs the grade's function checks with the locked bench at 0.833 ns, its
+directed cases and the bound on a read's wait.
+
+Open at the RTL freeze, and closed by release 2.0:
+
+- Closure and release of the grade.
+- Its hand-off views. There was no ``make views-1200`` yet.
+- A hold ECO in the functional mode, in place of the 18 ps route hold margin
+  that is set for the whole design to cover one port path.
+- hclk's insertion delay, which now matches clk's (287 ps in run 31) rather
+  than release 1.2's, so the tile sees a later fabric clock.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit a8ad607. It is the first release whose sign-off passes
+every own check as well as the sign-off command. Its release run (run 26) ran
+``make signoff SIGNOFF_FLAGS=--release`` and then ``make views`` in a fresh
+clone beside the locked limits, with an empty build folder and an empty
+``HOME``. The sign-off command ended ``SIGNOFF PASS`` under the release bars,
+with the lock, the goals, the frozen check and the record judged. Every own
+check passed, so make exited 0, and the view check passed. The release left
+``signoff/pending`` empty. The figures were recorded by run 25 at commit
+c8a0be0, and run 26 repeated every one on the same final DEF
+(`release record of release 1.2 <../runs/release-1.2.rst>`__).
+
+Release 1.2 changes no RTL. It brings the scan-enable tree back within the 24
+pins a net that the stitched tree was built with, as an ECO on the routed
+database of release 1.1. In release 1.0 the setup repair behind the clock
+tree had taken most of the tree's buffers out, since scan_en is a case
+constant and its buffers carry no slack, and it merged their loads onto the
+buffers above them. Release 1.1 added its new scan flops to those nets, so
+that 143 nets of its tree drove more than 24 SE pins, one of them 97 (run
+23). The floorplan check failed on the routed DEF of both releases.
+
+The ECO stage (``flow/eco_scan_enable.tcl``) starts from release 1.1's
+database, rebuilt by make and checked by the hash of its DEF. Only one leaf
+of the tree had room under a driver as strong as the stitched tree's buffer,
+so wiring alone moved 8 SE pins, and 250 new buffers of the tree's own type
+(BUFx4f) take the rest. No released cell moved, changed size or was removed.
+The 394 nets whose pins changed were routed again, and the router moved 288
+neighbours, none farther than 3.5 um from a changed pin. Ports, pins, pin
+order and outline are unchanged, and the LEF is byte for byte that of release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 23)
+     - Release 1.2 (run 25)
+   * - Nets of the scan-enable tree over 24 pins
+     - 143, up to 97 pins
+     - none
+   * - Setup slack, functional mode, slow corner
+     - +36.5 ps
+     - +36.4 ps
+   * - Hold slack, fast corner
+     - +10.4 ps
+     - +10.4 ps
+   * - Cells after synthesis / routed standard cells
+     - 52,054 / 65,338
+     - 52,054 / 65,588
+   * - clk insertion delay and skew, slow corner
+     - 293.1 ps, 34.7 ps
+     - 293.0 ps, 34.7 ps
+   * - Hold-buffer area share / SLVT cell share
+     - 3.89% / 7.14%
+     - 3.88% / 7.11%
+
+The ECO checks of run 25 held both ECOs to their own targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Run 25
+   * - Release 1.2 against release 1.1 (``make eco2-check``)
+     - released cells neither moved, resized nor removed, only the changed nets
+       and their neighbours rerouted
+     - 250 added, 0 moved, 0 resized, 0 removed, 682 nets rerouted (394 of the
+       stage and 288 neighbours within 3.5 um)
+   * - Release 1.1 against release 1.0 (``make eco-check``)
+     - released cells neither moved nor resized, only the patch's nets and
+       neighbours rerouted
+     - 0 moved, 0 resized, 2,303 removed, 4,639 added, 23,870 nets rerouted, all
+       of the patch or within 10 um of it
+
+Open at release 1.2:
+
+- The 10 hold pads of release 1.1 stand on released scan links, not on the
+  arbiter's logic. The ECO's wires and clock loads took 0.01 to 0.26 ps of
+  hold from them, and without pads sign-off read 9.97 ps against the 10 ps
+  that the block keeps for the tile (run 20).
+- Hold at the fast corner is +10.4 ps (run 25), with 0.4 ps over the 10 ps
+  kept for the tile.
+- The start bound of 12 packet starts is unchanged, although the RTL reaches
+  6 at most in the bench.
+- Release 1.0's flow scripts still let setup repair take the scan-enable tree
+  apart, because make must rebuild release 1.0's DEF byte for byte as the
+  start of both ECOs. `Layout flow <../flow/README.rst>`__ says what a new implementation
+  must change.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit f2897b5. Its release run (run 24) repeated on the same
+final DEF the figures that run 23 at commit 4119af2 recorded
+(`release record of release 1.1 <../runs/release-1.1.rst>`__). Two earlier
+release runs, run 19 at commit 9816cf3 and run 22 at commit b873ddc, were
+replaced by it.
+
+Release 1.1 changes one unit, the bank arbiter, as an ECO on the routed
+database of release 1.0, so that every read that loses its bank is granted
+within a bound. In release 1.0, with three or more branches reading one bank,
+a read that lost could lose again for as long as the others kept reading, and
+a branch that keeps its cells can in the end stop the whole ingress. Now the
+reads that lose together come back as a group ahead of all other reads. A
+read that lost is granted at the latest at its 14th return, within 28 + 2w
+cycles of its first try, w being the writes to that bank meanwhile. This is
+the bound of the interface specification, section Service under contention,
+and ``make arbiter-bound`` proves it. On the links a branch leaves at most 28
+idle cycles inside a packet when nothing arrives, whatever the other branches
+read.
+
+The RTL change is ``eco/rtl.patch`` and its testbench change ``eco/tb.patch``,
+both applied by make to a copy. Its ECO stages (``flow/eco_function.tcl`` to
+``flow/eco_final.tcl``) start from release 1.0's database, rebuilt by make
+and checked by the hash of its DEF. Routing takes the wires off the nets that
+the patch changed and off the released nets within 3 um of a patch cell. The
+other 34,727 released nets keep theirs and give way last (run 23). A repair
+stage on extracted parasitics then buffers, in two rounds, the five
+neighbours that routing took round the kept wires past the slew limit (run
+23). It also
+pads the 10 scan inputs under 11 ps of hold at the fast corner whose hold the
+ECO had made worse than in release 1.0 (runs 20, 21 and 23, and
+`Release 1.1 ECO trials <../runs/eco_trials.rst>`__). The ECO check of run
+24 finds 23,870 nets rerouted, none farther than 10 um from a cell of the
+patch.
+
+The patch replaced the whole fan-in cones of the changed arbiter registers.
+It removed 2,303 cells and added 4,639 for 160 new registers and a request
+mask (run 24), and the SLVT share rose from 3.77% of the cells in release 1.0
+(run 17) to 7.14% (run 24). Most of the added SLVT cells lie in the bank
+slices and are small inverters, buffers and AND-OR gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 17)
+     - Release 1.1 (run 24)
+   * - Setup slack, functional mode, slow corner
+     - +36.5 ps
+     - +36.5 ps
+   * - Hold slack, fast corner
+     - +10.0 ps
+     - +10.4 ps
+   * - Power on the busy window (TT)
+     - 141.0 mW
+     - 141.9 mW
+   * - Cells after synthesis / routed standard cells / registers
+     - 51,636 / 63,002 / 8,475
+     - 52,054 / 65,338 / 8,635
+   * - clk insertion delay and skew, slow corner
+     - 292.9 ps, 37.9 ps
+     - 293.1 ps, 34.7 ps
+   * - Hold-buffer area share / SLVT cell share
+     - 3.77% / 3.77%
+     - 3.89% / 7.14%
+
+Run 24 ended ``SIGNOFF PASS``, but the floorplan check failed on the
+scan-enable tree, as in release 1.0, and ``make signoff-1.1`` still fails it.
+Release 1.2 closed this. Release 1.1 stays buildable with ``make
+signoff-1.1`` and ``make views-1.1``.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 21c1849. Its release run (run 17) ran ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make views`` in a fresh clone beside the
+locked limits. The sign-off command ended ``SIGNOFF PASS mcr: 30 passed``,
+every own check passed and the view check passed. The layout is that of runs
+15 and 16, with the same final DEF
+(`release record of release 1.0 <../runs/release-1.0.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 17)
+   * - Setup slack, functional mode, slow corner, at 941 ps
+     - +36.5 ps
+   * - Hold slack, worst, fast corner
+     - +10.0 ps
+   * - Static IR drop, VDD / VSS
+     - 1.48% / 2.04%
+   * - clk insertion delay and skew, slow / fast corner
+     - 292.9 ps, 37.9 ps / 194.7 ps, 36.1 ps
+   * - Standard-cell idle power against busy (TT)
+     - 4.10%
+   * - Die area
+     - 48,945.7 um2
+   * - Coverage, lines / branches, mutants caught, all / control
+     - 100% / 97.6%, 28 of 30 / 17 of 20
+
+The RTL in ``rtl/`` is frozen as of commit 76ccd62, declared at the sign-off
+run of layout run 15 (`RTL freeze <../runs/rtl_freeze.rst>`__). Release 1.1's
+change therefore stands as a patch.
+
+Open at release 1.0:
+
+- The bank arbiter gave no bound on a read's wait when three or more branches
+  read one bank. Release 1.1 closed this.
+- Setup repair behind the clock tree had taken the scan-enable tree apart.
+  Release 1.0's sign-off held only the placed DEF to the floorplan check, so
+  it passed there. Release 1.2 closed this.
+
+Release 1.0 stays buildable with ``make signoff-1.0`` and ``make views-1.0``.
