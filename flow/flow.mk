@@ -371,8 +371,9 @@ feeds-check-fails: $(FEEDS_DEF)
 # Sign-off of release 1.0
 # From a clean checkout: synthesis, the whole layout flow to GDS, the feed-point check, the sign-off command, the
 # hand-off views and figures, and the own checks of the routed netlist (floorplan and scan targets, scan shift,
-# four-state reset, idle power). All run even when one fails, and the target fails if any does. make signoff
-# (eco/eco.mk) does the same for the current release, whose layout is the ECO on this one.
+# four-state reset, idle power). All run even when one fails, and the target fails if any does. make signoff-1.2
+# (eco2/eco2.mk) does the same for release 1.2, whose layout is the ECOs on this one, and make signoff signs off
+# release 1.2 and the 1.2 GHz grade.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, which later runs are held to. Each release
 # has its own name there (mcr-1.0, mcr-1.1, mcr for release 1.2, mcr-1200 for the grade), so each is held to the
 # figures recorded at its own release.
