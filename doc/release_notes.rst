@@ -357,7 +357,10 @@ slices and are small inverters, buffers and AND-OR gates.
 Run 24 ended ``SIGNOFF PASS``, but the floorplan check failed on the
 scan-enable tree, as in release 1.0, and ``make signoff-1.1`` still fails it.
 Release 1.2 closed this. Release 1.1 stays buildable with ``make
-signoff-1.1`` and ``make views-1.1``.
+signoff-1.1`` and ``make views-1.1``, and is judged against its own recorded
+figures under the name ``mcr-1.1``: at commit f09a73f, ``make signoff-1.1``
+ended ``SIGNOFF PASS mcr-1.1: 31 passed`` and failed only the scan-enable
+tree check (`release record of release 2.0 <../runs/release-2.0.rst>`__).
 
 Release 1.0
 -----------
@@ -401,4 +404,8 @@ Open at release 1.0:
   Release 1.0's sign-off held only the placed DEF to the floorplan check, so
   it passed there. Release 1.2 closed this.
 
-Release 1.0 stays buildable with ``make signoff-1.0`` and ``make views-1.0``.
+Release 1.0 stays buildable with ``make signoff-1.0`` and ``make views-1.0``,
+and is judged against its own recorded figures under the name ``mcr-1.0``: at
+commit f09a73f, ``make signoff-1.0`` ended ``SIGNOFF PASS mcr-1.0: 30 passed``
+with every own check passing
+(`release record of release 2.0 <../runs/release-2.0.rst>`__).

@@ -72,6 +72,31 @@ Report lines of release 1.2 in the same run::
     signoff-1.2: the sign-off command and every own check passed
     signoff: both products passed the sign-off command and every own check
 
+Releases 1.0 and 1.1 under their own names
+------------------------------------------
+
+Each earlier release is now judged against the figures recorded at its own release, under its own name in
+``runs/signoff.csv`` (``mcr-1.0`` with the rows of commit 21c1849, ``mcr-1.1`` with those of commit f2897b5).
+Both were run at commit f09a73f in the project's folder, on eight cores, from an empty build folder:
+
+- ``make signoff-1.1`` rebuilt release 1.0's routed database (DEF sha256 2f0b8642...eee7562, release 1.0's) and
+  release 1.1's ECO (DEF sha256 03b4d226...070e475, release 1.1's). The sign-off command ended ``SIGNOFF PASS
+  mcr-1.1: 31 passed`` with its record judged (22 of 22). Every own check passed except the floorplan check on
+  the scan-enable tree, which release 1.1 is known to miss, so the target exited 2, as it must::
+
+      PASS  lock         2 of 2 items passed, 1 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS mcr-1.1: 31 passed; not applicable: antenna, levels, faults
+      FAIL scan_enable_tree: net net10237 of the scan_en tree drives 33 pins
+      signoff: failed: flow-check
+
+- ``make signoff-1.0`` then signed off release 1.0 on the same routed database and exited 0::
+
+      PASS  lock         3 of 3 items passed, 1 s
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS mcr-1.0: 30 passed; not applicable: frozen, antenna, levels, faults
+      signoff: the sign-off command and every own check passed
+
 Figures
 -------
 
