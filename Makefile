@@ -21,6 +21,7 @@ include eco/eco.mk
 include eco2/eco2.mk
 include grade/grade.mk
 include grade/cases.mk
+include d48k/d48k.mk
 
 .PHONY: all early design-files
 

@@ -95,7 +95,9 @@ $(FINAL_GDS): $(FLOW_DIR)/gds.inputs
 # Floorplan check
 # Holds the placed design and the settings to the floorplan and scan targets. flow-check-fails shows that it
 # fails on altered copies of the DEF: one bank turned, one ingress pin moved to the east edge.
-FLOW_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
+# FLOW_CHECK_SETTINGS names settings read over the release's, such as the derivative's.
+FLOW_CHECK_SETTINGS ?=
+FLOW_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl $(addprefix --settings ,$(FLOW_CHECK_SETTINGS)) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
   --start-def $(FLOW_DIR)/scan_swap.def
 
 flow-check: $(PLACED_DEF) $(FLOW_DIR)/scan_swap.odb

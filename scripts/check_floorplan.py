@@ -24,20 +24,21 @@ class Unreadable(Exception):
 INVERTERS = ("INV", "CKINV")
 
 
-def read_settings(path):
+def read_settings(paths):
     values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"^set (\w+) (.+?)\s*$", line)
-            if not match:
-                continue
-            name, text = match.groups()
-            if text.startswith("{") and text.endswith("}"):
-                values[name] = text[1:-1].split()
-            elif re.fullmatch(r"-?[0-9.]+(e-?[0-9]+)?", text):
-                values[name] = float(text)
-            else:
-                values[name] = text
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^set (\w+) (.+?)\s*$", line)
+                if not match:
+                    continue
+                name, text = match.groups()
+                if text.startswith("{") and text.endswith("}"):
+                    values[name] = text[1:-1].split()
+                elif re.fullmatch(r"-?[0-9.]+(e-?[0-9]+)?", text):
+                    values[name] = float(text)
+                else:
+                    values[name] = text
     needed = ["bank_count", "core_width", "core_height", "core_margin", "target_utilization", "utilization_tolerance",
               "channel_width", "bank_halo_x", "bank_halo_y", "queue_halo", "signal_layers", "clock_layers",
               "scan_chains", "scan_enable_fanout", "non_scan_patterns", "sync_first_stage_patterns"]
@@ -574,7 +575,7 @@ def alter(kind, source, target):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append", help="settings files, each read over the ones before it")
     parser.add_argument("--lef-dir")
     parser.add_argument("--start-def")
     parser.add_argument("--def", dest="placed")

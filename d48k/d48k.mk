@@ -1,0 +1,124 @@
+# The 48 KB derivative of mcr (mcr-48k): release 1.2's RTL and function with 12 banks, 384 cells of eight flits,
+# in its own outline, as a new implementation. d48k/rtl.patch sets the top's bank count to 12 in a copy of release
+# 1.2's RTL under build/d48k/src, which the derivative's synthesis, layout, benches and sign-off read. Its layout
+# settings (flow/d48k.tcl) are read over the release's, and its build and sign-off folders are its own.
+
+D48K_DIR = build/d48k
+D48K_SRC = $(D48K_DIR)/src
+D48K_PATCH = d48k/rtl.patch
+D48K_RTL_LIST = $(D48K_SRC)/rtl/mcr.f
+D48K_SOURCES = $(D48K_SRC)/done
+D48K_SETTINGS = flow/d48k.tcl
+D48K_CONFIG = signoff/mcr_48k.toml
+D48K_SIGNOFF_OUT = build/signoff/mcr_48k
+D48K_FLOW_DIR = $(D48K_DIR)/flow
+D48K_FEEDS = signoff/mcr_48k.feeds.toml
+
+.PHONY: d48k-src
+
+d48k-src: $(D48K_SOURCES)
+
+$(D48K_SRC).inputs: content_check $(ECO_SOURCES)
+	$(call content_stamp,$(ECO_RTL_LIST) $(wildcard $(ECO_SRC)/rtl/*.v) $(D48K_PATCH),patch -p1)
+
+# A copy of release 1.2's RTL with the patch applied; its file list names its own files, from the project's root
+$(D48K_SOURCES): $(D48K_SRC).inputs
+	rm -rf $(D48K_SRC) && mkdir -p $(D48K_SRC)
+	cp -r $(ECO_SRC)/rtl $(D48K_SRC)/
+	patch -p1 --no-backup-if-mismatch -d $(D48K_SRC) < $(D48K_PATCH) > $(D48K_DIR)/patch.log 2>&1 || { cat $(D48K_DIR)/patch.log; exit 1; }
+	sed -e 's@^rtl/@$(D48K_SRC)/rtl/@' $(RTL_LIST) > $(D48K_RTL_LIST)
+	@grep -q '^  parameter BANKS = 12$$' $(D48K_SRC)/rtl/mcr.v || { echo "d48k-src: the copy's top does not default to 12 banks"; exit 1; }
+	@touch $@
+
+# The release's make targets on the derivative's files
+D48K_FILES = RTL_LIST=$(D48K_RTL_LIST) SYNTH_DIR=$(D48K_DIR)/synth FLOW_DIR=$(D48K_FLOW_DIR) \
+  FLOW_SETTINGS="$(FLOW_SETTINGS) $(D48K_SETTINGS) flow/scan_enable_tree.tcl" \
+  FLOW_EXTRA_ENVIRONMENT=FLOW_GRADE_SETTINGS=$(abspath $(D48K_SETTINGS)) FLOW_CHECK_SETTINGS=$(D48K_SETTINGS) \
+  EQUIV_DIR=$(D48K_DIR)/equiv CHECKS_DIR=$(D48K_DIR)/checks TB_DIR=$(D48K_DIR)/tb TB_RTL_LIST=$(D48K_RTL_LIST) \
+  TB_FILES="$(ECO_TB_FILES)" SIGNOFF_CONFIG=$(D48K_CONFIG) FEEDS_FILE=$(D48K_FEEDS)
+D48K_MAKE = $(MAKE) --no-print-directory $(D48K_FILES)
+
+.PHONY: synth-48k place-48k flow-48k equiv-48k early-48k bench-48k
+
+synth-48k: d48k-src
+	@$(D48K_MAKE) synth
+place-48k: d48k-src
+	@$(D48K_MAKE) place_detail
+flow-48k: d48k-src
+	@$(D48K_MAKE) gds
+equiv-48k: d48k-src
+	@$(D48K_MAKE) equiv equiv-placed
+early-48k: d48k-src
+	@$(D48K_MAKE) early
+
+# The locked bench of release 1.2, unchanged, on the derivative's RTL
+bench-48k: d48k-src eco-src
+	@$(D48K_MAKE) bench
+
+# Floorplan and scan targets on the derivative's placed design, with its own settings read over the release's
+.PHONY: flow-check-48k flow-check-48k-fails
+flow-check-48k: d48k-src
+	@$(D48K_MAKE) flow-check
+flow-check-48k-fails: d48k-src
+	@$(D48K_MAKE) flow-check-fails
+
+# IR-drop feed points under the tile's bumps, from the derivative's own supply pins: feeds-48k writes them into its
+# sign-off configuration, feeds-check-48k holds the committed list to the layout
+.PHONY: feeds-48k feeds-check-48k
+feeds-48k: d48k-src
+	@$(D48K_MAKE) feeds FEEDS_DEF=$(D48K_FLOW_DIR)/$(if $(wildcard $(D48K_FLOW_DIR)/final.def),final,place_detail).def
+feeds-check-48k: d48k-src
+	@$(D48K_MAKE) feeds-check FEEDS_DEF=$(D48K_FLOW_DIR)/$(if $(wildcard $(D48K_FLOW_DIR)/final.def),final,place_detail).def
+
+# Sign-off of the derivative
+# The whole layout to GDS, the feed-point check, the sign-off command with the derivative's configuration, and the
+# own checks on its routed netlist: clock insertion and skew at both corners, hold-buffer and SLVT shares, floorplan
+# and scan targets on the final DEF, scan shift, four-state reset and idle power. All run even when one fails, and
+# the target fails if any does.
+D48K_FINAL_DEF = $(D48K_FLOW_DIR)/final.def
+D48K_FINAL_NETLIST = $(D48K_FLOW_DIR)/final.v
+D48K_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(D48K_FINAL_DEF)" "scan-shift SCAN_NETLIST=$(D48K_FINAL_NETLIST)" \
+  "reset-x RESET_NETLISTS='$(D48K_DIR)/synth/mcr.v $(D48K_FINAL_NETLIST)'" idle-power
+
+# $(call d48k_own_checks,FAILED) runs feeds-check and each own check, and adds the name of each that fails to the
+# shell variable FAILED
+define d48k_own_checks
+$(D48K_MAKE) feeds-check FEEDS_DEF=$(D48K_FINAL_DEF) || $(1)="$$$(1) feeds-check"; \
+for check in $(D48K_OWN_CHECKS); do \
+  eval "set -- $$check"; \
+  $(D48K_MAKE) "$$@" || $(1)="$$$(1) $$1"; \
+done
+endef
+
+.PHONY: signoff-48k own-checks-48k
+signoff-48k: d48k-src eco-src
+	@$(D48K_MAKE) gds
+	@failed=""; \
+	signoff run $(D48K_CONFIG) $(SIGNOFF_FLAGS) --out $(D48K_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(call d48k_own_checks,failed); \
+	if [ -n "$$failed" ]; then echo "signoff-48k: failed:$$failed"; exit 1; fi; \
+	echo "signoff-48k: the sign-off command and every own check passed"
+
+own-checks-48k: d48k-src eco-src
+	@$(D48K_MAKE) gds
+	@failed=""; \
+	$(call d48k_own_checks,failed); \
+	if [ -n "$$failed" ]; then echo "own-checks-48k: failed:$$failed"; exit 1; fi; \
+	echo "own-checks-48k: every own check passed"
+
+# Continuous integration of the derivative: the sign-off command's function checks on its RTL with the locked bench
+# at 12 banks, and the early sign-off of the constraints on its synthesized netlist
+.PHONY: ci-48k ci-48k-function
+ci-48k-function: d48k-src eco-src
+	@$(MAKE) --no-print-directory design-files RTL_LIST=$(D48K_RTL_LIST) DESIGN_JSON=d48k/design.json
+	signoff run $(D48K_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/d48k_function -j 8
+
+ci-48k: ci-48k-function
+	@$(D48K_MAKE) early PLACED_DEF=
+
+# Pictures of a stage of the derivative's layout (FLOW_PICTURE_STAGE, FLOW_PICTURE_NETS as for the release)
+.PHONY: picture-48k congestion-picture-48k
+picture-48k: d48k-src
+	@$(D48K_MAKE) flow-picture
+congestion-picture-48k: d48k-src
+	@$(D48K_MAKE) flow-congestion-picture

@@ -1,0 +1,27 @@
+# Layout settings of the 48 KB derivative, read over flow/settings.tcl
+
+# Twelve banks, six mirrored pairs
+set bank_count 12
+
+# Floorplan: outline
+# Sized at the derivative's first synthesis (57,211 cells, 57,191 of them standard cells) for 48% starting
+# utilization, counted as the release counts it: 7,924.2 um2 of cells (LEF sizes), 665.8 um2 more for their scan
+# twins and 17,670.9 um2 for the 20 macros, 26,260.9 um2 in all, so the core needs 26,260.9 / 0.48 = 54,710 um2.
+# The die is 3:2 and the core is what the 2.16 um margins leave, so the die height h solves
+# (1.5 h - 4.32) (h - 4.32) = 54,710, h = 194.58 um. The core is then 190.26 um tall, rounded to 705 rows
+# (190.35 um), and 287.70 um wide, rounded to 5,328 sites (287.712 um). That core is 54,766 um2, for 47.95%, and the
+# die 292.032 x 194.670 um, an aspect of 1.5001. The bank row of six pairs is 241.0 um long, which leaves a west
+# band of 46.7 um and strips of 53.2 um above and below the banks.
+set core_width 287.712
+set core_height 190.35
+
+# Timing repair must leave the scan_en tree as stitched (flow/README.rst)
+set scan_enable_hold 1
+
+# Hold at the fast corner came out 0.4 ps over the 10 ps kept for the tile in release 1.2, with the release's
+# margins. As in the 1.2 GHz grade, the repair on the global routes keeps 14 ps, the ECO on the routed database
+# repairs what routing left under 12 ps in both modes, and slew and load are repaired again behind the hold repair.
+set route_hold_margin 14
+set eco_hold_margin 12
+set eco_function_hold 1
+set route_repair_after_hold 1
