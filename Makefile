@@ -22,6 +22,7 @@ include eco2/eco2.mk
 include grade/grade.mk
 include grade/cases.mk
 include d48k/d48k.mk
+include tests/counter_case.mk
 
 .PHONY: all early design-files
 

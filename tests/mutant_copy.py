@@ -1,7 +1,8 @@
 """Copy of rtl/ with one of the surviving mutants of the sign-off draw applied, for the testbench.
 
 The mutants of the release 1.1 bank arbiter apply to the patched copy that make eco-src writes, named
-with --rtl. Each changes one line of the arbiter in every bank. The mutants named 1200-N are survivors
+with --rtl. Each changes one line of the arbiter in every bank, and mutant 100 of release 1.2's draw
+applies to that copy too, in one counter only. The mutants named 1200-N are survivors
 of the 1.2 GHz grade's draw and apply to --rtl grade/rtl, each in the one instance that the draw named.
 
 With --lockstep the copy is built twice, unchanged and mutated, under module names of their own, and
@@ -130,6 +131,12 @@ def grade_94(files):
     edit(files, "mcr_branch.v", "        track_cell[vc] <= 9'd0;", "        track_cell[vc] <= (MUTANT == 94) ? 9'h1ff : 9'd0;")
 
 
+# Release 1.2's draw, on a copy of build/eco/src/rtl: bit 21 of EG_FLITS0's increment held at 0
+def mutant_100(files):
+    edit(files, "mcr_core_registers.v", "          count <= count + 32'd1;",
+         "          count <= (count + 32'd1) & ((k == 3) ? ~(32'd1 << 21) : ~32'd0);")
+
+
 MUTANTS = {
     "none": lambda files: None,
     "4": mutant_4,
@@ -137,6 +144,7 @@ MUTANTS = {
     "93": track_reset("9'h1ff"),
     "93-one": track_reset("9'd1"),
     "94": mutant_94,
+    "100": mutant_100,
     "group-priority": arbiter_line(GROUP_SELECT, "assign candidates = read_request;"),
     "rejoin": arbiter_line(GROUP_UPDATE, "      due <= lost;\n"),
     "never-shrink": arbiter_line(GROUP_UPDATE, "      due <= (|kept) ? due_before : lost;\n"),
