@@ -23,6 +23,7 @@ include grade/grade.mk
 include grade/cases.mk
 include d48k/d48k.mk
 include tests/counter_case.mk
+include tests/reserve_bound.mk
 
 .PHONY: all early design-files
 
@@ -46,7 +47,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200
+CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200 ci-48k reserve-bound-48k counter-case counter-case-mutant
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function

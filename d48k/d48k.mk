@@ -13,6 +13,7 @@ D48K_CONFIG = signoff/mcr_48k.toml
 D48K_SIGNOFF_OUT = build/signoff/mcr_48k
 D48K_FLOW_DIR = $(D48K_DIR)/flow
 D48K_FEEDS = signoff/mcr_48k.feeds.toml
+D48K_SHIFT_SDC = constraints/shift_48k.sdc
 
 .PHONY: d48k-src
 
@@ -31,7 +32,7 @@ $(D48K_SOURCES): $(D48K_SRC).inputs
 	@touch $@
 
 # The release's make targets on the derivative's files
-D48K_FILES = RTL_LIST=$(D48K_RTL_LIST) SYNTH_DIR=$(D48K_DIR)/synth FLOW_DIR=$(D48K_FLOW_DIR) \
+D48K_FILES = RTL_LIST=$(D48K_RTL_LIST) SYNTH_DIR=$(D48K_DIR)/synth FLOW_DIR=$(D48K_FLOW_DIR) SHIFT_SDC=$(D48K_SHIFT_SDC) \
   FLOW_SETTINGS="$(FLOW_SETTINGS) $(D48K_SETTINGS) flow/scan_enable_tree.tcl" \
   FLOW_EXTRA_ENVIRONMENT=FLOW_GRADE_SETTINGS=$(abspath $(D48K_SETTINGS)) FLOW_CHECK_SETTINGS=$(D48K_SETTINGS) \
   EQUIV_DIR=$(D48K_DIR)/equiv CHECKS_DIR=$(D48K_DIR)/checks TB_DIR=$(D48K_DIR)/tb TB_RTL_LIST=$(D48K_RTL_LIST) \
@@ -78,7 +79,7 @@ feeds-check-48k: d48k-src
 D48K_FINAL_DEF = $(D48K_FLOW_DIR)/final.def
 D48K_FINAL_NETLIST = $(D48K_FLOW_DIR)/final.v
 D48K_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(D48K_FINAL_DEF)" "scan-shift SCAN_NETLIST=$(D48K_FINAL_NETLIST)" \
-  "reset-x RESET_NETLISTS='$(D48K_DIR)/synth/mcr.v $(D48K_FINAL_NETLIST)'" idle-power
+  "reset-x RESET_NETLISTS='$(D48K_DIR)/synth/mcr.v $(D48K_FINAL_NETLIST)'" idle-power shift-crossings-48k
 
 # $(call d48k_own_checks,FAILED) runs feeds-check and each own check, and adds the name of each that fails to the
 # shell variable FAILED
@@ -106,12 +107,14 @@ own-checks-48k: d48k-src eco-src
 	if [ -n "$$failed" ]; then echo "own-checks-48k: failed:$$failed"; exit 1; fi; \
 	echo "own-checks-48k: every own check passed"
 
-# Continuous integration of the derivative: the sign-off command's function checks on its RTL with the locked bench
-# at 12 banks, and the early sign-off of the constraints on its synthesized netlist
+# Continuous integration of the derivative: the sign-off command's design and bench checks on its RTL with the locked
+# bench at 12 banks, and the early sign-off of the constraints on its synthesized netlist. Its coverage and mutant
+# draw take about five minutes and run with the sign-off, outside CI.
+D48K_CI_CHECKS = design,bench
 .PHONY: ci-48k ci-48k-function
 ci-48k-function: d48k-src eco-src
 	@$(MAKE) --no-print-directory design-files RTL_LIST=$(D48K_RTL_LIST) DESIGN_JSON=d48k/design.json
-	signoff run $(D48K_CONFIG) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/d48k_function -j 8
+	signoff run $(D48K_CONFIG) --only $(D48K_CI_CHECKS) --out build/signoff/d48k_ci -j 8
 
 ci-48k: ci-48k-function
 	@$(D48K_MAKE) early PLACED_DEF=
@@ -122,3 +125,26 @@ picture-48k: d48k-src
 	@$(D48K_MAKE) flow-picture
 congestion-picture-48k: d48k-src
 	@$(D48K_MAKE) flow-congestion-picture
+
+# Census of the long paths on the derivative's placed and routed layouts, by class of start and end
+# (scripts/path_census.py), at its own period and constraints
+.PHONY: census-48k census-48k-routed
+census-48k census-48k-routed: private THREADS = $(FLOW_THREADS)
+census-48k census-48k-routed: GRADE_SDC = $(SYNTH_SDC)
+census-48k census-48k-routed: CENSUS_PERIOD_PS = 941
+census-48k: place-48k
+	$(call census_run,$(D48K_FLOW_DIR),$(D48K_DIR)/census,place_detail)
+census-48k-routed: flow-48k
+	$(call census_run,$(D48K_FLOW_DIR),$(D48K_DIR)/census-routed,final,$(D48K_FLOW_DIR)/final.spef)
+
+# The shift mode's exception on the functional crossings, listed by the timer on the derivative's routed layout as
+# for the grade (grade/grade.mk): it must name exactly the crossing endpoints and no chain link, and the altered
+# copies must fail
+.PHONY: shift-crossings-48k shift-crossings-48k-fails
+shift-crossings-48k shift-crossings-48k-fails: GRADE_FLOW_DIR = $(D48K_FLOW_DIR)
+shift-crossings-48k shift-crossings-48k-fails: GRADE_SDC = $(SYNTH_SDC)
+shift-crossings-48k shift-crossings-48k-fails: GRADE_SHIFT_SDC = $(D48K_SHIFT_SDC)
+shift-crossings-48k shift-crossings-48k-fails: GRADE_SETTINGS = $(D48K_SETTINGS)
+shift-crossings-48k shift-crossings-48k-fails: SHIFT_CROSSINGS_DIR = $(D48K_DIR)/shift_crossings
+shift-crossings-48k: shift-crossings-1200
+shift-crossings-48k-fails: shift-crossings-1200-fails

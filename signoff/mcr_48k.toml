@@ -35,7 +35,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_48k.sdc"]
 
 # Ports that the specification gives no budget. In the functional mode the scan ports keep the link budgets, and in
 # the shift mode the tester drives and samples every port at 30% of its 10 ns cycle.
