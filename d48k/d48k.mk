@@ -36,7 +36,7 @@ D48K_FILES = RTL_LIST=$(D48K_RTL_LIST) SYNTH_DIR=$(D48K_DIR)/synth FLOW_DIR=$(D4
   FLOW_SETTINGS="$(FLOW_SETTINGS) $(D48K_SETTINGS) flow/scan_enable_tree.tcl" \
   FLOW_EXTRA_ENVIRONMENT=FLOW_GRADE_SETTINGS=$(abspath $(D48K_SETTINGS)) FLOW_CHECK_SETTINGS=$(D48K_SETTINGS) \
   EQUIV_DIR=$(D48K_DIR)/equiv CHECKS_DIR=$(D48K_DIR)/checks TB_DIR=$(D48K_DIR)/tb TB_RTL_LIST=$(D48K_RTL_LIST) \
-  TB_FILES="$(ECO_TB_FILES)" SIGNOFF_CONFIG=$(D48K_CONFIG) FEEDS_FILE=$(D48K_FEEDS)
+  TB_FILES="$(ECO_TB_FILES)" SIGNOFF_CONFIG=$(D48K_CONFIG) FEEDS_FILE=$(D48K_FEEDS) DESIGN_JSON=d48k/design.json
 D48K_MAKE = $(MAKE) --no-print-directory $(D48K_FILES)
 
 .PHONY: synth-48k place-48k flow-48k equiv-48k early-48k bench-48k
@@ -148,3 +148,15 @@ shift-crossings-48k shift-crossings-48k-fails: GRADE_SETTINGS = $(D48K_SETTINGS)
 shift-crossings-48k shift-crossings-48k-fails: SHIFT_CROSSINGS_DIR = $(D48K_DIR)/shift_crossings
 shift-crossings-48k: shift-crossings-1200
 shift-crossings-48k-fails: shift-crossings-1200-fails
+
+# The read crossbar's farthest pairs, bank 11 to branches 0 and 4, in full on the routed layout. The bits named in
+# d48k/crossbar_paths.txt are those with the least slack from bank 11 to each branch in run 35.
+.PHONY: crossbar-48k
+crossbar-48k: private THREADS = $(FLOW_THREADS)
+crossbar-48k: GRADE_SDC = $(SYNTH_SDC)
+crossbar-48k: flow-48k
+	@mkdir -p $(D48K_DIR)/crossbar && cp d48k/crossbar_paths.txt $(D48K_DIR)/crossbar/paths.txt
+	$(call census_session,$(D48K_FLOW_DIR),final,$(D48K_FLOW_DIR)/final.spef) \
+	  CENSUS_WORST=$(abspath $(D48K_DIR))/crossbar/paths.txt taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/path_census.tcl \
+	  > $(D48K_DIR)/crossbar/report.log 2>&1 || { tail -20 $(D48K_DIR)/crossbar/report.log; exit 1; }
+	@grep -E '^# class|slack \(' $(D48K_DIR)/crossbar/paths.txt.rpt

@@ -18,6 +18,14 @@ the two-reader promise and the VC start bound in the testbench; and the
 bound itself, recounted by hand and searched to 47 cycles with eight readers
 and writes.
 
+The plan of the 48 KB derivative (specification, The 48 KB derivative) was
+read against the budgets by a reviewer with no part in it (rows 16 and 17).
+Area, pins per edge, channel density, the crossbar's delay at 941 ps, clock
+insertion by distance, IR drop per area and every width that the bank count
+sets at 384 cells were recomputed and held. The idle ratio, skew and
+hold-buffer share could not be recomputed from the plan and were measured in
+the derivative's first full pass (``runs/run35.rst``).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -180,3 +188,35 @@ and writes.
        the round-robin, since removing it would change the branch's
        arbiters too, and synthesis removes its logic.
      - ``make arbiter-bound`` and ``make arbiter-bound-fails``
+   * - 16
+     - At 384 cells the pool's reserve for VC 0 is never reached. A credit
+       promises a slot at every branch, so unicast traffic with every egress
+       stalled stops a VC at 8 x 15 + 1 = 121 cells, and VCs 1 to 3 hold at
+       most 363 (a few more with packets in transmission and open packets),
+       below the 383 at which the reserve binds. ``FREE_CELLS`` stops near
+       21, the reserve compare never blocks a grant, and no run can reach its
+       coverage or its mutants. At 320 cells the reserve binds at 319.
+     - medium
+     - None in the design. The reserve stays, because the interface requires
+       it and 10 and 11 banks need it. The specification gives the per-VC
+       bound and what it means at 384 cells (Pool reserve at 384 cells).
+     - ``pool_reserve`` on the derivative: VCs 1 to 3 hold 363 cells (121
+       each), ``FREE_CELLS`` 17 and then 21. ``make reserve-bound-48k``: the
+       reserve refuses no credit in any of the 12 runs, seen to report the
+       refusals at 10 banks (``make reserve-bound-fails``). Coverage of
+       ``mcr_admission.v`` is complete, but the compare has no branch of its
+       own. Sign-off's draw on the derivative put no mutant in the reserve,
+       and a copy without the reserve passed the bench, so such a mutant
+       would survive, unreachable by the monitor's evidence
+       (``tb/README.rst``, The 48 KB derivative)
+   * - 17
+     - The plan made the core 3:2 and added the margins, giving a die of
+       289.3 x 194.3 um, 1.489:1. Release 1.2's die is 3:2 and its core is
+       what the margins leave.
+     - low
+     - The die is 3:2 and the core what the 2.16 um margins leave, derived
+       from the first synthesis: die 292.032 x 194.670 um, core 287.712 x
+       190.350 um at 48.0% (``flow/d48k.tcl``).
+     - The floorplan check on the derivative's placed and routed layouts:
+       ``PASS outline: die 292.032 x 194.670 um, aspect 1.500``,
+       ``PASS utilization: starting 48.0%`` (run 35)

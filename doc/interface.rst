@@ -162,8 +162,10 @@ The reserve rule keeps one cell for every VC that holds none. A VC holds a
 cell from the credit that promises it until the cell is freed. A VC may be
 given a credit only if, after that, every other VC that holds no cell still
 finds a free cell. Because of this, the escape VC is never starved by
-stalled packets of other VCs. There are 32 x ``BANKS`` cells (320 with the
-10 banks that the block is built with).
+stalled packets of other VCs. There are 32 x ``BANKS`` cells: 320 with the
+10 banks of releases 1.0 to 2.0, and 384 in the 48 KB derivative, where the
+descriptor bound alone keeps cells free for the other VCs (specification,
+Pool reserve at 384 cells).
 
 Lowering a cap below a VC's outstanding credits withdraws nothing; the VC
 gets no new credit until its count falls below the new cap.
@@ -308,21 +310,21 @@ Requests that meet
      - All of them are served in that cycle, so a multicast head can leave
        on all its branches in the same cycle.
    * - Releases of one cell by several branches, and by ingress, in one
-     cycle
+       cycle
      - All of them count. The cell is freed once, when the last reference
        goes.
    * - A head arrives while another VC's packet is open
      - Both packets proceed. Flits are placed by VC.
    * - A credit pulse for a VC in the cycle its counter is charged for a new
-     packet
+       packet
      - Both take effect.
    * - An AHB-Lite write to a counter in the cycle it would count
      - The write wins. The counter reads zero and that event is not counted.
    * - A write of 1 to an ``ERROR`` bit in the cycle the same error happens
-     again
+       again
      - The bit stays set.
    * - An AHB-Lite access to a core-side register while the core is in
-     reset, or when the core enters reset before the access ends
+       reset, or when the core enters reset before the access ends
      - ERROR response, and a write is not applied. The fabric side sees the
        core reset through a synchronizer, so an access that ends within
        three ``hclk`` cycles after ``rst_n`` falls may still end with OKAY.

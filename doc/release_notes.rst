@@ -9,6 +9,43 @@ same pins. Every figure below names the run that made it, and the run
 records hold the full reports. The present targets and figures are on the
 `front page <../README.md>`__ of the repository.
 
+The 48 KB derivative (in progress)
+----------------------------------
+
+The derivative ``mcr-48k`` is release 1.2's function with the planned 12 banks, 384 cells of eight flits (48 KB)
+and 20 macros, laid out from its own synthesis in its own outline (specification, The 48 KB derivative). It is not
+released. Its first full pass is run 35 at commit c021e77 (`Run 35 <../runs/run35.rst>`__), and its RTL is frozen
+as of commit 599a34f (`RTL freeze of the derivative <../runs/rtl_freeze_48k.rst>`__). ``make signoff-48k`` builds
+it and signs it off, with its figures recorded under ``mcr-48k`` in ``runs/signoff.csv`` by run 35.
+
+Closed:
+
+- Twelve banks by a one-line patch that make applies to release 1.2's RTL (``d48k/rtl.patch``), with every width
+  that the bank count sets read again at 384 cells. Synthesis gave 57,211 cells.
+- Outline from the first synthesis: die 292.032 x 194.670 um, core 287.712 x 190.350 um at 48.0%, six mirrored
+  pairs of banks with 6.72 um channels. The floorplan and scan check passes on the placed and routed layouts.
+- Placed timing at +5.1 ps before the tree, so neither the floorplan nor the RTL changed for timing, and the read
+  crossbar needed no register (bank 11 to branches 0 and 4 at +178.4 and +253.2 ps on the routed layout).
+- Run 35: the first sign-off failed only the run record, which had no row for the derivative, and the same layout
+  signed off with ``--record`` ended ``SIGNOFF PASS mcr-48k`` in both modes with every own check passing. Setup +40.7 ps at the slow corner, hold +13.6 ps
+  at the fast corner, 153.2 mW on the busy window, IR drop 1.63% (VDD) and 1.79% (VSS), clk insertion and skew
+  334.4 and 45.1 ps at the slow corner, hold buffers 5.94% of the cell area, SLVT 3.31% of the cells, idle power
+  4.20% of full load, head latency 7 cycles and 1,000 flits in 1,000 cycles under fanout 4.
+- The shift mode carries the 1.2 GHz grade's exception on the functional crossings (``constraints/shift_48k.sdc``),
+  listed and checked by ``make shift-crossings-48k``.
+- The pool's reserve, which no run reaches at 384 cells, is held by a monitor in every run of the bench (``make
+  reserve-bound-48k``), and mutant 100 of release 1.2's draw by a directed case (``make counter-case-mutant``).
+
+Open:
+
+- Closure and release: no release run has been made, and the derivative's hand-off views (``make views-48k``)
+  are not written yet.
+- clk's insertion delay is 334.4 ps at the slow corner, 15.6 ps under the limit, and the clock slew at the
+  registers 57.6 ps at the typical corner against sign-off's 60 ps.
+- Hold buffers take 5.94% of the cell area, against release 1.2's 3.88%.
+- The SRAM paths, macro power and IR drop are estimates, the IR drop on the assumed bump plan, and DRC ran on the
+  windows that the sign-off command draws.
+
 Release 2.0 (1.2 GHz grade)
 ---------------------------
 

@@ -463,6 +463,88 @@ after the floorplan, and 16 chains are stitched by location after the first
 global placement. No chain mixes ``clk`` and ``hclk``, and none ends on a
 synchronizer's first stage. ``scan_en`` drives a buffer tree.
 
+The 48 KB derivative
+--------------------
+
+Releases 1.0 to 2.0 are built with 10 banks, the count that trial synthesis
+put nearest the planned 50,000 cells. The derivative ``mcr-48k`` is the
+planned buffer: the same RTL and function with ``BANKS`` = 12, that is 384
+cells of eight flits (48 KB) and 20 macros. Its ports, clocks, modes, port
+budgets and targets are those of the table above. A one-line patch
+(``d48k/rtl.patch``) sets the top's default, and make applies it to a copy
+of release 1.2's RTL. The layout settings in ``flow/d48k.tcl`` are read over
+the release's, and the shift mode (``constraints/shift_48k.sdc``) carries the
+1.2 GHz grade's exception on the functional crossings between the two clocks.
+
+The floorplan keeps the structure described above. The bank row grows by one
+pair, the channels keep their width because each still carries the same 278
+nets, and the row stays against the east edge of the core, so the west band
+narrows while the strips above and below the banks grow. The sizes are
+derived in ``flow/d48k.tcl`` from the derivative's first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (10 banks)
+     - Derivative (12 banks)
+   * - Cells after synthesis, registers
+     - 52,054, 8,635
+     - 57,211, 9,135
+   * - Area counted for utilization (cells with scan twins, macros)
+     - 22,549.5 um2
+     - 26,260.9 um2 (macros 17,670.9 um2)
+   * - Core, starting utilization
+     - 266.652 x 176.310 um, 48.0%
+     - 287.712 x 190.350 um, 48.0%
+   * - Die (3:2, core margins 2.16 um)
+     - 270.972 x 180.630 um
+     - 292.032 x 194.670 um
+   * - Bank row (mirrored pairs of 40.16 um)
+     - 5 pairs, 200.8 um
+     - 6 pairs, 241.0 um
+   * - West band left of the row
+     - 65.9 um
+     - 46.8 um
+   * - Strip above and below the row
+     - 46.2 um
+     - 53.2 um
+   * - Branch segment
+     - 50.2 um
+     - 60.2 um
+   * - Macro power for the IR-drop analysis
+     - 58 mW
+     - 68 mW
+
+Two paths get longer. The read crossbar's farthest pairs (bank 11 to
+branches 0 and 4) grow from about 160 um to about 200 um apart, with one
+mux input more, and the write bus reaches one more pair. Both still start
+and end at registers. The head latency budget leaves four spare cycles for
+a register on the crossbar, but the placed derivative met the period without
+one (``runs/run35.rst``).
+
+The reclaimer grows most, by a 4-bit count and nine release decodes per
+cell. It takes releases from all eight branches and feeds the free map, so
+the west units keep their bands in data-flow order, now in a narrower band.
+
+Pool reserve at 384 cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reserve rule binds only when the other three VCs can hold all but one
+cell. A credit promises a descriptor slot at every branch, so a VC whose
+egress is stalled stops once every branch queue holds 15 of its descriptors
+and one branch holds 16: 8 x 15 + 1 = 121 cells under unicast traffic, and
+fewer under multicast. Three VCs then hold at most 363 cells, plus at most
+one packet a branch that has left its queue and is still being sent, and
+one open packet a VC. With 320 cells that bound is reached before the pool
+runs dry, and the reserve for VC 0 binds at 319 cells held. With 384 cells
+the reserve would bind at 383 held, which the descriptor bound never
+allows, so ``FREE_CELLS`` stops near 21 and the reserve compare never
+refuses a credit. The reserve stays in the RTL, because the rule is part of
+the interface and 10 and 11 banks need it. Its unreachability at 384 cells
+is shown by an assertion that holds in every run of the bench
+(``tests/reserve_bound.sv``) rather than by a test that exercises it.
+
 Internal interfaces
 -------------------
 

@@ -12,6 +12,10 @@ Two products are built from this repository. Release 1.2 runs at 1.0625 GHz
 (941 ps at the slow corner) and is signed off as `mcr`. Release 2.0 is the
 1.2 GHz grade (833 ps), a new implementation of release 1.2's function in
 the same outline and with the same pins, and is signed off as `mcr-1200`.
+A third, the 48 KB derivative `mcr-48k` with the planned 12 banks (384
+cells, 20 macros) in its own outline, is in progress: its first full pass
+and RTL freeze are done, its closure and release are not. The
+[release notes](doc/release_notes.rst) give its state and figures.
 
 <img src="runs/run33_final.png" alt="Routed layout of release 2.0, the 1.2 GHz grade (run 33)" width="480">
 
@@ -54,8 +58,10 @@ The test command, which CI runs on a clean checkout, is
 It checks that the tools are installed and runs `make ci`, which runs the
 function checks, the layout through detailed placement, the equivalence
 proof and the early sign-off, and the function checks, directed cases and
-arbiter proof of release 1.1's patched RTL and of the grade. `make` alone synthesizes,
-proves equivalence and runs the early sign-off.
+arbiter proof of release 1.1's patched RTL and of the grade, the design
+and bench checks and early sign-off of the derivative, its reserve monitor,
+and the counter case. `make` alone synthesizes, proves equivalence and runs
+the early sign-off.
 
 The whole sign-off runs outside CI:
 
@@ -67,6 +73,7 @@ The whole sign-off runs outside CI:
     make signoff-1.1                      # release 1.1, judged against its own recorded figures
     make views                            # the hand-off views of release 1.2 and their check
     make views-1200                       # the hand-off views of the grade and their check
+    make signoff-48k                      # the 48 KB derivative, in progress
 
 Each sign-off builds its product's layout to GDS, runs the whole sign-off
 command and then every own check. `make signoff` exits 0 only when both
@@ -89,6 +96,7 @@ be a link to a cache folder.
 | `eco/` | release 1.1: the RTL and testbench patches, the ECO's make include and committed views |
 | `eco2/` | release 1.2: the ECO's make include, start hash and committed views |
 | `grade/` | the 1.2 GHz grade (release 2.0): its RTL tree, design description, make includes and committed views |
+| `d48k/` | the 48 KB derivative: its RTL patch, design description and make include |
 | `models/`, `model/` | our simulation models of the macros and the clock gate, and the protocol models |
 | `tb/`, `tests/` | testbench, reference model, gate-level checks, arbiter proof, mutants and directed cases |
 | `constraints/` | SDC for the functional and shift modes of both products |
