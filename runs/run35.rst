@@ -17,6 +17,60 @@ Placed timing at the slow corner, with scan flops, clock gates, OCV and uncertai
 before the tree, well inside 5% of 941 ps, so no class of endpoints called for a floorplan or RTL change. After the
 tree and repair on the global routes, setup was +29.9 ps and global routing had no overflow.
 
+Widths at 384 cells
+-------------------
+
+Before the first synthesis, every width and constant that the bank count sets was read again in the derivative's
+RTL (``build/d48k/src/rtl``, written by ``make d48k-src``). Each holds at 12 banks. This was a reading of the RTL;
+the bench below exercises most of them, but no width check of our own runs on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Where
+     - Range it must hold at 12 banks
+   * - Cell number {k, j}
+     - ``mcr.v``, ``mcr_ingress.v``, ``mcr_branch.v``, ``mcr_reclaimer.v``
+     - k 0 to 31 in bits 8:4, j 0 to 11 in bits 3:0, 9 bits
+   * - Free count and reset value
+     - ``mcr_admission.v`` (``CELLS``, ``free_count``)
+     - 0 to 384 in 10 bits
+   * - Reserve compare
+     - ``mcr_admission.v``
+     - up to 3 VCs kept, widened to the free count's 10 bits
+   * - Admission loop
+     - ``mcr_admission.v``
+     - one grant and up to 9 freed cells a cycle, within 0 to 384
+   * - ``FREE_CELLS``
+     - ``mcr.v``, ``mcr_config.v``, ``mcr_core_registers.v``
+     - 0 to 384, read as ``{22'd0, free_cells}``; the bench reads 384 after reset
+   * - Reference totals per VC
+     - ``mcr_admission.v``
+     - up to 384 x 9 = 3,456 in 12 bits
+   * - Release decoders and counts
+     - ``mcr_reclaimer.v``
+     - row 32-hot, column 12-hot, cell bit 0 to 383; a cell's count 0 to 9 in 4 bits
+   * - Free map search and list
+     - ``mcr_free_map.v``
+     - column 0 to 11 in 4 bits, row 0 to 31 in 5 bits, a 32 x 12 map; list count 0 to 3
+   * - Crossbar and bank selects
+     - ``mcr_read_crossbar.v``, ``mcr_ingress.v``, ``mcr_branch.v``
+     - 12-bit one-hot selects, bank index 0 to 11 in 4 bits
+   * - Flit address
+     - ``mcr_flit_address.v``
+     - j + f at most 18, below 24, so one subtraction wraps it; row 8k + f 0 to 255
+
+The locked bench passes all 12 runs on the derivative (``make bench-48k``). Its ``pool_reserve`` run notes, with
+every egress stalled under unicast traffic on VCs 1 to 3::
+
+    VCs 1 to 3 hold 363 cells (121, 121, 121) of 384, FREE_CELLS 17, 60 VC 0 packets delivered
+    363 cells, FREE_CELLS 21
+    466 VC 0 packets delivered and 465 credits issued in 2,000 cycles, FREE_CELLS 0
+
+The reserve for VC 0 would bind at 383 cells held, so no run reaches it. ``make reserve-bound-48k`` shows in every
+run that the reserve refuses no credit (``tb/README.rst``, The 48 KB derivative).
+
 Crossings in the shift mode
 ---------------------------
 
