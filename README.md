@@ -12,10 +12,9 @@ Two products are built from this repository. Release 1.2 runs at 1.0625 GHz
 (941 ps at the slow corner) and is signed off as `mcr`. Release 2.0 is the
 1.2 GHz grade (833 ps), a new implementation of release 1.2's function in
 the same outline and with the same pins, and is signed off as `mcr-1200`.
-A third, the 48 KB derivative `mcr-48k` with the planned 12 banks (384
-cells, 20 macros) in its own outline, is in progress: its first full pass
-and RTL freeze are done, its closure and release are not. The
-[release notes](doc/release_notes.rst) give its state and figures.
+The 48 KB derivative `mcr-48k`, with the planned 12 banks in its own
+outline, is in progress, and the [release notes](doc/release_notes.rst)
+give its state and the run of its figures.
 
 <img src="runs/run33_final.png" alt="Routed layout of release 2.0, the 1.2 GHz grade (run 33)" width="480">
 
