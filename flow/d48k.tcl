@@ -1,6 +1,7 @@
 # Layout settings of the 48 KB derivative, read over flow/settings.tcl
 
-# Twelve banks, six mirrored pairs
+# Twelve banks, six mirrored pairs. Each pair's channel still carries the same 278 nets at its worse mouth, so
+# channel_width stays the release's 6.72 um.
 set bank_count 12
 
 # Floorplan: outline
