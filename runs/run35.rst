@@ -147,9 +147,15 @@ passing again with the same figures, and exited 0. The final DEF has sha256 dd56
    * - hclk insertion, slow / fast (own check)
      - 139.2 / 81.1 ps (run 16)
      - 138.3 / 79.6 ps
-   * - Clock slew at registers, typical corner (sign-off, limit 60 ps)
+   * - hclk skew, slow / fast (own check, latest less earliest)
      - not recorded
+     - 21.4 / 12.9 ps
+   * - Clock slew at registers, typical corner (sign-off, limit 60 ps)
+     - 53.5 ps (``make signoff`` at commit 248822f)
      - 57.6 ps
+   * - Utilization after routing (sign-off)
+     - 51.4% (``make signoff`` at commit 248822f)
+     - 51.1%
    * - Standard-cell idle power against busy (TT, own check)
      - 4.10%
      - 4.20%
