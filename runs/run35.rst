@@ -182,6 +182,15 @@ was added on them (``make crossbar-48k``)::
 The worst path of each class and both crossbar paths are in ``run35_worst_paths.txt``. The write bus to the far
 bank has +154.3 ps (``u_ingress.old_data[89]`` to bank 11).
 
+Released products
+-----------------
+
+The derivative's changes leave the released products' files alone, apart from the floorplan check, which now
+reads settings files over one another and reads the release's alone as before. ``make signoff`` at commit 248822f
+signed off release 1.2 (``SIGNOFF PASS mcr: 31 passed``) and the 1.2 GHz grade (``SIGNOFF PASS mcr-1200: 29
+passed``), each with every own check, and exited 0. Its ECO starts found release 1.0's and 1.1's routed DEFs with
+their recorded hashes (2f0b8642... and 03b4d226...).
+
 Open
 ----
 
