@@ -20,7 +20,7 @@ tree and repair on the global routes, setup was +29.9 ps and global routing had 
 Widths at 384 cells
 -------------------
 
-Before the first synthesis, every width and constant that the bank count sets was read again in the derivative's
+Beside the first synthesis, every width and constant that the bank count sets was read again in the derivative's
 RTL (``build/d48k/src/rtl``, written by ``make d48k-src``). Each holds at 12 banks. This was a reading of the RTL;
 the bench below exercises most of them, but no width check of our own runs on them.
 
