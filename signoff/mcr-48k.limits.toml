@@ -85,4 +85,8 @@ min = 950
 figure = "bench_unloaded_head_latency_cycles"
 max = 12
 
-# The outline at 48% starting utilization and 3:2 joins these limits at the derivative's RTL freeze.
+# Outline at 48% starting utilization and 3:2, fixed at the derivative's RTL freeze (die 292.032 x 194.670 um,
+# 56,850 um2 at 48.0% of the frozen netlist; the limit leaves 0.3% for the placement grid)
+[[goal]]
+figure = "die_area_um2"
+max = 57000
