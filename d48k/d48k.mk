@@ -160,3 +160,40 @@ crossbar-48k: flow-48k
 	  CENSUS_WORST=$(abspath $(D48K_DIR))/crossbar/paths.txt taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/path_census.tcl \
 	  > $(D48K_DIR)/crossbar/report.log 2>&1 || { tail -20 $(D48K_DIR)/crossbar/report.log; exit 1; }
 	@grep -E '^# class|slack \(' $(D48K_DIR)/crossbar/paths.txt.rpt
+
+# Hand-off views of the derivative, built from its final database as make views-1200 builds the grade's, with the
+# same view check against the derivative's sign-off report. The layout must be up to date: views-48k runs the
+# release's gds and layout-views targets on the derivative's files, so a changed input would rebuild the layout
+# first. views-check-48k-fails runs the view check's altered copies on the derivative's views and must see each fail.
+# views-commit-48k copies the LEF and Liberty models to d48k/views.
+D48K_VIEW_OVERRIDES = VIEWS_CHECK_DIR=$(D48K_DIR)/views-check VIEWS_SIGNOFF_REPORT=$(D48K_SIGNOFF_OUT)/report.json \
+  VIEWS_COMMIT_DIR=d48k/views
+
+.PHONY: views-48k views-check-48k-fails views-commit-48k views-diff-48k
+views-48k: d48k-src
+	@$(D48K_MAKE) gds
+	@$(D48K_MAKE) layout-views $(D48K_VIEW_OVERRIDES)
+
+views-check-48k-fails: d48k-src
+	@$(D48K_MAKE) views-check-fails $(D48K_VIEW_OVERRIDES)
+
+views-commit-48k: d48k-src
+	@$(D48K_MAKE) views-commit $(D48K_VIEW_OVERRIDES)
+
+# The derivative's committed views against release 1.2's: the LEF's outline and pins (the whole line difference is
+# left in build/d48k/lef.diff, since the outline differs), then each Liberty model arc by arc at one point
+# (scripts/liberty_diff.py)
+views-diff-48k:
+	@mkdir -p $(D48K_DIR)
+	@diff eco2/views/mcr.lef d48k/views/mcr.lef > $(D48K_DIR)/lef.diff; status=$$?; \
+	if [ $$status -eq 0 ]; then echo "views-diff-48k: the LEF is identical to release 1.2's"; \
+	elif [ $$status -eq 1 ]; then \
+	  echo "views-diff-48k: the LEF differs from release 1.2's in $$(grep -c '^[<>]' $(D48K_DIR)/lef.diff) lines ($(D48K_DIR)/lef.diff)"; \
+	  for lef in eco2/views/mcr.lef d48k/views/mcr.lef; do \
+	    echo "  $$lef: $$(grep -m 1 -E '^ *SIZE ' $$lef | sed -e 's/^ *//' -e 's/ *;$$//'), $$(grep -c -E '^ *PIN ' $$lef) pins"; \
+	  done; \
+	  pins() { grep -E '^ *PIN ' $$1 | sed -e 's/^ *PIN *//' | sort; }; \
+	  only=$$(comm -3 <(pins eco2/views/mcr.lef) <(pins d48k/views/mcr.lef) | wc -l); \
+	  echo "  pins in one LEF only: $$only"; \
+	else exit 1; fi
+	@for corner in slow fast; do python3 -B scripts/liberty_diff.py eco2/views/mcr_$$corner.lib d48k/views/mcr_$$corner.lib || exit 1; done
