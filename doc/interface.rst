@@ -410,7 +410,8 @@ Registers
      - core
      - RO
      - 32 x ``BANKS``
-     - Buffer cells neither in use nor promised by an outstanding credit.
+     - Bits 9:0: buffer cells neither in use nor promised by an outstanding
+       credit, 0 to 32 x ``BANKS`` (320, or 384 in the 48 KB derivative).
    * - 0x110 + 4v
      - ``CAP<v>`` (v = 0 to 3)
      - core
@@ -453,3 +454,62 @@ the 16 scan chains. In functional mode both ``scan_en`` and ``scan_mode``
 must be 0. In shift mode both clocks run at 10 ns with ``scan_en`` and
 ``scan_mode`` at 1. ``scan_mode`` opens every clock gate and drives the
 core reset straight from ``rst_n``.
+
+The 48 KB derivative
+--------------------
+
+The derivative ``mcr-48k`` has 12 banks, 384 cells, where releases 1.0 to
+2.0 have 10 banks and 320 cells. None of its ports depends on the bank
+count: it has release 1.2's ports with the same names, directions and
+widths, and the same clocks, resets, flit format, link and credit rules,
+order, service, latency and throughput bounds, AHB-Lite responses and wait
+states, and scan and shift modes. Its register map is release 1.2's, with
+the same offsets, access, fields and field widths. Every register other
+than ``FREE_CELLS`` reads the same:
+
+* ``ID`` reads 0x4D43_5201 as in every release, so no register gives the
+  bank count. With no packet held, ``FREE_CELLS`` plus the ingress credits
+  outstanding is the number of cells, 384.
+* ``CTRL``, ``CAP<v>`` (bits 3:0, 0 to 15, reset 4), ``ERROR`` and its five
+  bits, and the eleven 32-bit counters have release 1.2's reset values and
+  meaning. The descriptor slots (16 per VC at each branch) and the egress
+  credit counters (0 to 63) do not change either.
+
+What differs is at ``FREE_CELLS``, in what the reserve rule refuses, and on
+the scan chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (320 cells)
+     - Derivative (384 cells)
+   * - ``FREE_CELLS`` reset value
+     - 320 (0x0000_0140)
+     - 384 (0x0000_0180)
+   * - ``FREE_CELLS`` range, bits 9:0 (bits 31:10 read zero)
+     - 0 to 320
+     - 0 to 384
+   * - ``FREE_CELLS`` after a core reset with the reset settings and no
+       packet sent, once the 16 credits of the reset caps are out (a read
+       sent as soon as ``STATUS.CORE_RESET`` reads 0 may come before the
+       last of them and read a little more)
+     - 304 (0x0000_0130)
+     - 368 (0x0000_0170)
+   * - The same with every cap at 15 (60 credits out)
+     - 260
+     - 324
+   * - Credits that the reserve rule refuses
+     - with VC 0 holding none, VCs 1 to 3 get no credit once they hold
+       319 cells together (``FREE_CELLS`` 1)
+     - none: the descriptor bound stops VCs 1 to 3 first (363 cells and
+       ``FREE_CELLS`` 21 under unicast traffic, specification, Pool reserve
+       at 384 cells)
+   * - Scan flops, and chain lengths in the routed layouts
+     - 8,633; chain 1 (``hclk``) 54, the other 15 (``clk``) 571 to 572
+     - 9,133; chain 1 (``hclk``) 54, the other 15 (``clk``) 605 to 606
+       (run 35)
+
+The scan flops that the derivative adds are core registers on ``clk``, so
+the ``hclk`` chain is unchanged. The lengths of the ``clk`` chains follow
+the layout.
