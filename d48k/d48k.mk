@@ -197,3 +197,17 @@ views-diff-48k:
 	  echo "  pins in one LEF only: $$only"; \
 	else exit 1; fi
 	@for corner in slow fast; do python3 -B scripts/liberty_diff.py eco2/views/mcr_$$corner.lib d48k/views/mcr_$$corner.lib || exit 1; done
+
+# The derivative's signal pins against release 1.2's, edge by edge, from the two routed DEFs as they stand in the
+# build folder (scripts/pin_table.py): each group's span or offset along its edge in each product, in the tables of
+# the integration notes. It reads the DEFs without making them, so that it never starts a layout; make eco2-flow and
+# make flow-48k build them.
+D48K_PIN_TABLE = $(D48K_DIR)/pins.rst
+.PHONY: pins-48k
+pins-48k:
+	@for def in $(ECO2_FINAL_DEF) $(D48K_FINAL_DEF); do \
+	  [ -s $$def ] || { echo "pins-48k: no $$def; make eco2-flow and make flow-48k build the routed DEFs"; exit 1; }; \
+	done
+	@mkdir -p $(D48K_DIR)
+	@python3 -B scripts/pin_table.py $(ECO2_FINAL_DEF) $(D48K_FINAL_DEF) --names "Release 1.2" "Derivative" > $(D48K_PIN_TABLE); \
+	  status=$$?; cat $(D48K_PIN_TABLE); exit $$status
