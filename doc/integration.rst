@@ -5,11 +5,468 @@ Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
 behaviour itself is in the interface specification. Figures below the
-sections on releases 2.0, 1.2 and 1.1 are from layout run 16 unless a row says
-otherwise, and the release run of release 1.0 (commit 21c1849) repeated
-every one of them on the same layout. Releases 1.1 and 1.2 change them only
-as their sections list, and the 1.2 GHz grade (release 2.0) as its section
-lists.
+sections on the 48 KB derivative and releases 2.0, 1.2 and 1.1 are from layout
+run 16 unless a row says otherwise, and the release run of release 1.0 (commit
+21c1849) repeated every one of them on the same layout. Releases 1.1 and 1.2
+change them only as their sections list, the 1.2 GHz grade (release 2.0) as
+its section lists, and the 48 KB derivative, not yet released, as its section
+lists from its run 35.
+
+The 48 KB derivative
+--------------------
+
+The 48 KB derivative ``mcr-48k`` is a third product beside release 1.2 and the grade, not a release yet. It runs
+release 1.2's function and ports with 12 banks, 384 cells of eight flits in place of 320, at release 1.2's
+941 ps (1.0625 GHz) and with release 1.2's functional constraints, in an outline of its own. Its RTL is release
+1.2's with the bank count set to 12 (``d48k/rtl.patch``, frozen as of commit 599a34f), and its layout is a new
+implementation. The figures below are from run 35 (commit c021e77; ``runs/run35.rst``), the derivative's first
+full pass, which ``make signoff-48k SIGNOFF_FLAGS=--record`` signed off (``SIGNOFF PASS mcr-48k``), with every own
+check, and from the view check of its views; release 1.2's are from its run 25 unless a row says otherwise. The
+derivative's release candidate will be laid out and signed off again, and may change every figure of run 35 below,
+so a tile plan should take them as those of run 35 until the release notes name the candidate's run.
+
+What the tile must change to take the derivative in place of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Derivative (run 35)
+   * - Die (the block's outline)
+     - 270.972 x 180.630 um, 48,946 um2, aspect 1.500
+     - 292.032 x 194.670 um, 56,850 um2, aspect 1.500 (21.060 um wider, 14.040 um taller)
+   * - Core
+     - 266.652 x 176.310 um, 2.16 um inside the outline
+     - 287.712 x 190.350 um, 2.16 um inside the outline; 47.95% starting utilization
+   * - Macros
+     - 10 banks in one row, 8 descriptor queues
+     - 12 banks in six mirrored pairs in one row from x 48.9 to 289.9 um, 8 descriptor queues (4 north of the
+       row, 4 south)
+   * - Ports, pin names, layers and edges
+     - as in Outline and pins below
+     - the same 1,456 signal ports and supplies: every group on the same edge and layer, at new positions and in
+       another order within each group (below); the tile takes the derivative's LEF
+   * - Core clock period, budgets and constraints
+     - 941 ps, ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - the same period, budgets and functional constraints; the shift mode adds the grade's crossing exception
+       (``constraints/shift_48k.sdc``, below)
+   * - Setup slack, functional mode, SS / TT / FF
+     - +36.4 / +262.4 / +305.7 ps
+     - +40.7 / +177.7 / +246.2 ps
+   * - Hold slack, both modes, FF (10 ps kept for the tile)
+     - +10.4 ps
+     - +13.6 ps
+   * - Registers that software sees
+     - ``FREE_CELLS`` 320 after reset
+     - ``FREE_CELLS`` 384 after reset; every other register as in release 1.2 (below)
+   * - Scan chains
+     - 16: 15 on ``clk`` of 571 to 572 flops, 1 on ``hclk`` of 54
+     - 16: 15 on ``clk`` of 605 to 606 flops, 1 on ``hclk`` of 54 (9,133 scan flops)
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's floorplan places its pins by release 1.2's rules (west: ingress level with the bank row, the scan
+chains' ends band by band and ``scan_en`` and ``scan_mode`` at the north end; north: AHB-Lite, both clocks and both
+resets at the west end, then branches 0 to 3 each in its segment; south: branches 4 to 7), but on its own outline
+and bank row, and without release 1.2's abstract as a template. So every group keeps its edge and layer and moves
+along the edge, and within each group the pins come in another order than in release 1.2. The tables give each
+group's span (first to last pin centre) or a single pin's offset along its edge, in um from the die's lower-left
+corner, in each product. ``make pins-48k`` writes them from the two routed DEFs (``scripts/pin_table.py``):
+release 1.2's from its routed DEF as ``make signoff`` at commit 248822f rebuilt and signed it off
+(``build/eco2/flow/final.def``, sha256 ab9b5119...; its pins equal those of release 1.2's committed LEF and of
+Outline and pins below, which the frozen checks of releases 1.1 and 1.2 hold to release 1.0), the derivative's from
+run 35's final DEF (sha256 dd567f20...). Exact pin shapes are in the derivative's LEF, which the view check holds to
+that DEF. The east edge has no signal pin in
+either product.
+
+West edge, y:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Layer
+     - Release 1.2
+     - Derivative
+     - Change of first / last
+     - Order within the group
+   * - ``in_*``
+     - 148
+     - M4
+     - 89.7 to 132.3
+     - 96.9 to 139.3
+     - +7.2 / +7.0
+     - differs at 79 of 148 places
+   * - ``scan_in, scan_out``
+     - 32
+     - M4
+     - 2.2 to 167.7
+     - 2.2 to 180.8
+     - +0.0 / +13.2
+     - differs at 2 of 32 places
+   * - ``scan_mode``
+     - 1
+     - M4
+     - 169.6
+     - 181.9
+     - +12.3
+     - -
+   * - ``scan_en``
+     - 1
+     - M4
+     - 178.3
+     - 180.7
+     - +2.4
+     - -
+
+North edge, x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Layer
+     - Release 1.2
+     - Derivative
+     - Change of first / last
+     - Order within the group
+   * - ``ahb_*``
+     - 86
+     - M5
+     - 2.2 to 67.7
+     - 2.2 to 48.8
+     - +0.0 / -18.9
+     - differs at 70 of 86 places
+   * - ``hclk``
+     - 1
+     - M5
+     - 23.5
+     - 43.4
+     - +19.9
+     - -
+   * - ``hresetn``
+     - 1
+     - M5
+     - 24.0
+     - 43.5
+     - +19.5
+     - -
+   * - ``rst_n``
+     - 1
+     - M5
+     - 27.4
+     - 43.5
+     - +16.1
+     - -
+   * - ``clk``
+     - 1
+     - M5
+     - 40.5
+     - 43.0
+     - +2.5
+     - -
+   * - ``eg0_*``
+     - 148
+     - M5
+     - 72.4 to 109.9
+     - 86.7 to 100.9
+     - +14.3 / -9.0
+     - differs at 121 of 148 places
+   * - ``eg1_*``
+     - 148
+     - M5
+     - 119.1 to 160.1
+     - 115.8 to 161.1
+     - -3.3 / +1.1
+     - differs at 147 of 148 places
+   * - ``eg2_*``
+     - 148
+     - M5
+     - 168.4 to 210.0
+     - 169.4 to 197.9
+     - +1.0 / -12.1
+     - differs at 146 of 148 places
+   * - ``eg3_*``
+     - 148
+     - M5
+     - 218.7 to 232.8
+     - 229.7 to 243.8
+     - +11.0 / +11.0
+     - differs at 99 of 148 places
+
+South edge, x:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Layer
+     - Release 1.2
+     - Derivative
+     - Change of first / last
+     - Order within the group
+   * - ``eg4_*``
+     - 148
+     - M5
+     - 92.0 to 109.9
+     - 86.7 to 100.9
+     - -5.3 / -9.0
+     - differs at 84 of 148 places
+   * - ``eg5_*``
+     - 148
+     - M5
+     - 118.2 to 160.1
+     - 109.2 to 161.1
+     - -9.0 / +1.1
+     - differs at 146 of 148 places
+   * - ``eg6_*``
+     - 148
+     - M5
+     - 168.4 to 210.3
+     - 169.4 to 193.5
+     - +1.0 / -16.8
+     - differs at 137 of 148 places
+   * - ``eg7_*``
+     - 148
+     - M5
+     - 218.7 to 232.8
+     - 229.7 to 243.8
+     - +11.0 / +11.0
+     - differs at 99 of 148 places
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mean is the average arrival at the registers that sign-off uses for the port budgets (sign-off of run 35,
+``build/signoff/mcr_48k/report.json``), latest the latest register or SRAM clock pin and skew the latest less the
+earliest, from our own figures script (own checks of run 35, ``build/d48k/flow/reports/clock_figures_slow.txt`` and
+``_fast.txt``), all on the routed netlist with extracted parasitics. The tile balances its trees to these figures,
+and the release candidate may move them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Release 1.2, mean / latest
+     - Derivative, mean / latest (run 35)
+     - Release 1.2, skew
+     - Derivative, skew (run 35)
+   * - ``clk``, slow (SS)
+     - 267.5 / 293.0 ps
+     - 297.4 / 334.4 ps
+     - 34.7 ps
+     - 45.1 ps
+   * - ``clk``, fast (FF)
+     - 178.0 / 195.7 ps
+     - 194.2 / 217.1 ps
+     - 37.1 ps
+     - 34.3 ps
+   * - ``hclk``, slow (SS)
+     - 129.5 / 139.2 ps (latest from run 16)
+     - 126.2 / 138.3 ps
+     - 8.7 ps (``make signoff`` at 248822f)
+     - 21.4 ps
+   * - ``hclk``, fast (FF)
+     - 75.7 / 81.1 ps (latest from run 16)
+     - 73.3 / 79.6 ps
+     - 6.3 ps (``make signoff`` at 248822f)
+     - 12.9 ps
+
+``clk`` arrives about 30 ps later at the mean and 41 ps later at the latest pin than in release 1.2 (slow corner),
+and 16 and 21 ps later at the fast corner; its latest slow-corner arrival of 334.4 ps is 15.6 ps under the
+specification's 350 ps, and its latest sinks are reclaimer registers in the south of the west band (run 35). ``hclk``
+arrives about as in release 1.2, with a wider spread over its 54 registers.
+
+Timing models of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models of the derivative (run 35's layout, ``d48k/views/``) differ from release 1.2's
+(``eco2/views/``) by a median of 11.55 ps (slow) and 8.45 ps (fast) over the same 10,540 tables, each compared at
+20 ps and 5.76 fF, and have the same tables (``make views-diff-48k``). At the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Release 1.2, SS
+     - Derivative, SS
+     - Release 1.2, FF
+     - Derivative, FF
+   * - ``in_data`` setup against ``clk``, worst
+     - -74.0 ps
+     - -78.4 ps
+     - -72.6 ps
+     - -73.0 ps
+   * - ``in_valid`` setup against ``clk``
+     - -35.2 ps
+     - -82.6 ps
+     - -49.1 ps
+     - -71.3 ps
+   * - ``eg<b>_credit`` setup against ``clk``, worst
+     - -16.5 ps
+     - +77.4 ps (``eg5_credit[3]``)
+     - -48.3 ps
+     - -6.5 ps (``eg6_credit[0]``)
+   * - ``eg<b>_data`` clock to output, latest
+     - 449.1 ps
+     - 462.4 ps
+     - 275.4 ps
+     - 286.4 ps
+   * - ``in_credit`` clock to output, latest
+     - 437.6 ps
+     - 460.4 ps
+     - 263.3 ps
+     - 271.5 ps
+   * - ``ahb_hrdata`` clock to output, latest
+     - 360.0 ps
+     - 358.3 ps
+     - 198.5 ps
+     - 198.3 ps
+   * - ``ahb_hwdata`` setup against ``hclk``, worst
+     - -2.4 ps
+     - +25.8 ps
+     - -8.6 ps
+     - +6.0 ps
+
+The egress credit inputs of branches 1, 2, 5 and 6 move most among the link ports: their worst setup arcs at the
+slow corner go from -23.2, -35.0, -92.4 and -20.3 ps to +69.4, +30.4, +77.4 and +76.9 ps, so the tile's credit
+return on those branches has up to 170 ps less room than with release 1.2, within the same 470 ps budget, which
+sign-off meets. The link outputs leave 13 ps (``eg<b>_data``) and 23 ps (``in_credit``) later at the slow corner,
+and ``ahb_hrdata`` as before. The largest changes of all are on the arcs of ``hresetn`` against ``clk`` (setup 90.3
+to -173.6 ps, hold 14.2 to 260.8 ps, slow): as in the grade, release 1.2's shift mode had padded ``hresetn``'s path
+into the core's synchronizer for hold, and the derivative's crossing exception takes that check off. The tile should
+keep ``hresetn`` and ``rst_n`` asynchronous to the other clock, as the block's constraints do, and not time them by
+these arcs.
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 25)
+     - Derivative (run 35)
+   * - Power on the busy window (TT), sign-off
+     - 141.9 mW
+     - 153.2 mW
+   * - of which SRAM macros (an estimate from their abstract views)
+     - 115.0 mW
+     - 125.4 mW (12 banks and 8 queues)
+   * - Standard cells busy and idle (TT, own check), idle against busy
+     - 27.317 and 1.120 mW, 4.10%
+     - 28.260 and 1.188 mW, 4.20%
+   * - Static IR drop at full load, VDD / VSS, with the bump plan below
+     - 1.48% / 2.04%
+     - 1.63% (11.4 mV) / 1.79% (12.5 mV)
+   * - Left to the bumps, the package and the tile's grid, VDD / VSS
+     - 1.52% / 0.96%
+     - 1.37% / 1.21%
+
+The drop assumes the tile's bump lattice of Power grid and IR drop below, with the derivative's lower-left corner
+where release 1.2's lies in it: the same first bump centres (VDD 5.16, 18.0 um; VSS 29.36, 39.6 um), pitch 43.2 um
+and 16 um pads, which over the larger die are 35 VDD bumps (7 columns, 5 rows) and 28 VSS bumps (7 columns, 4 rows)
+in place of 28 and 24, feeding 720 and 620 points on the derivative's own M9 pins (``signoff/mcr_48k.feeds.toml``,
+``make feeds-check-48k``). The fifth row of VDD bumps (y 190.8 um) and the seventh column of VSS bumps (x 288.56 um),
+which release 1.2's outline does not reach, have their centres within 4 um of the north and east edges; a plan that
+leaves them out needs a new drop figure.
+
+Registers of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's register map is release 1.2's, with the same offsets, access, fields and widths, and ``ID`` reads
+0x4D43_5201 in both, so no register tells software the bank count. Only ``FREE_CELLS`` reads differently (read in
+the derivative's RTL, ``build/d48k/src/rtl``, against release 1.2's; the locked bench reads 384 after reset in run
+35). The interface specification (``doc/interface.rst``), section The 48 KB derivative, gives every port- and
+register-visible difference in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FREE_CELLS`` (0x108, bits 9:0)
+     - Release 1.2
+     - Derivative
+   * - Reset value
+     - 320 (0x0000_0140)
+     - 384 (0x0000_0180)
+   * - Range
+     - 0 to 320
+     - 0 to 384
+   * - After a core reset with the reset caps (16 credits out)
+     - 304
+     - 368
+   * - With every cap at 15 (60 credits out)
+     - 260
+     - 324
+
+Software that derives the pool size from ``FREE_CELLS`` after reset, or compares it with 320, must allow 384. The
+reserve rule refuses no credit in the derivative, where the descriptor bound stops VCs 1 to 3 first (363 cells held,
+``FREE_CELLS`` 21, in run 35's ``pool_reserve`` run).
+
+Views and constraints of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views come from ``make views-48k`` into ``build/d48k/flow/views``, with the same names as release
+1.2's: ``mcr.gds``, ``mcr.lef``, ``mcr_slow.lib`` and ``mcr_fast.lib`` (each written in a session of its own
+corner), ``mcr.v``, ``mcr_slow.spef`` and ``mcr_fast.spef``, and the resolved constraints ``mcr_func_slow.sdc`` to
+``mcr_shift_fast.sdc``. The committed LEF and Liberty models stand in ``d48k/views/`` (``make views-commit-48k``).
+Today they are run 35's, and they will be built again from the release candidate's layout. The view check against
+run 35's sign-off report passed: the LEF equals the final DEF (292.032 x 194.67 um, 1,458 pins on M4, M5 and M9),
+each model's 5,560 port arcs agree with the block's own timing within 0.2 ps for setup and 0.9 ps for the others,
+each resolved file equals its source, and the worst slacks are within tolerance of sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - func
+     - SS
+     - 33.0
+     - 40.7
+     - 15.7
+     - 13.3
+   * - func
+     - FF
+     - 243.4
+     - 246.2
+     - 13.6
+     - 13.6
+   * - shift
+     - SS
+     - 6,090.0
+     - 6,113.4
+     - 15.7
+     - 13.3
+   * - shift
+     - FF
+     - 6,476.5
+     - 6,487.9
+     - 13.6
+     - 13.6
+
+``make views-check-48k-fails`` sees the check fail on each of its altered copies.
+
+The source constraints are release 1.2's ``constraints/func.sdc`` for the functional mode and
+``constraints/shift_48k.sdc`` for the shift mode. The derivative's shift mode is release 1.2's with the grade's
+crossing exception: the functional crossings between ``clk`` and ``hclk`` keep their setup check there and have no
+hold check, since no shift cycle captures them (every chain holds flops of one clock only). Without it, the shift
+mode's hold repair padded these crossings from ``hclk``, whose tree is about 200 ps shorter than ``clk``'s, and the
+first routed pass missed their one-period functional bound by 74 ps. The exception names the crossing endpoints by
+pin, and ``make shift-crossings-48k`` lists them from the timer on the routed layout and passes only when it names
+exactly them and no chain link: in run 35, 420 endpoints from ``hclk`` into ``clk`` and 34 from ``clk`` into
+``hclk``, none of the 9,149 chain links. It differs from the grade's list only by the grade's retimed counter
+stage (``g_counter*.low_full*``), which the derivative does not have. A tile that times the block flat in its own
+shift mode should apply the same exception.
 
 Release 2.0, the 1.2 GHz grade
 ------------------------------
