@@ -172,3 +172,69 @@ proc latency_summary {latencies} {
     set high [tcl::mathfunc::max {*}$values]
     return [list $low $high [expr {$high - $low}] [llength $values]]
 }
+
+# Trim
+# A pad buffer that drives a clock gate, or takes a gate's slow edge, is slower than its counted delay, so a
+# subtree padded in the last rounds can end past the latest sink that was never padded. Each sink later than the
+# target by more than the margin loses the pad nearest to it, in rounds with the parasitics estimated again,
+# unless that would leave an earliest sink below it more than the skew goal under the target. Returns the pads
+# taken out.
+proc pad_of {iterm prefix} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ${prefix}_* [$driver getName]]} {
+            return $driver
+        }
+        set net [[clock_cell_input $driver] getNet]
+    }
+    return ""
+}
+
+proc pad_delay {pad} {
+    set from [get_property [get_pins [$pad getName]/A] arrival_max_rise]
+    set to [get_property [get_pins [$pad getName]/Y] arrival_max_rise]
+    return [expr {$to - $from}]
+}
+
+proc trim_pads {net target margin skew_goal prefix} {
+    set removed 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set latencies [sink_latencies $net]
+        set late [dict create]
+        dict for {iterm latency} $latencies {
+            if {$latency > $target + $margin} {
+                set pad [pad_of $iterm $prefix]
+                if {$pad ne ""} {
+                    dict set late [$pad getName] $pad
+                }
+            }
+        }
+        set taken 0
+        dict for {name pad} $late {
+            set below [clock_sinks [[clock_cell_output $pad] getNet]]
+            set low [tcl::mathfunc::min {*}[lmap iterm $below { dict get $latencies $iterm }]]
+            if {$low - [pad_delay $pad] < $target - $skew_goal} {
+                continue
+            }
+            set input [[clock_cell_input $pad] getNet]
+            set output [[clock_cell_output $pad] getNet]
+            foreach iterm [load_pins $output] {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $output
+            incr taken
+        }
+        incr removed $taken
+        if {$taken == 0} {
+            break
+        }
+    }
+    return $removed
+}

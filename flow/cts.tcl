@@ -244,7 +244,8 @@ dict for {name place} $taps {
 # others, which the padding below does.
 set fabric_net [port_net hclk]
 lappend tree_nets $fabric_net
-set direct 0
+set direct_nets {}
+set wide 0
 foreach net [concat $tree_nets $gate_nets [dict values $spine_nets]] {
     foreach gated [gated_nets $net] {
         set gate [net_driver $gated]
@@ -257,13 +258,26 @@ foreach net [concat $tree_nets $gate_nets [dict values $spine_nets]] {
                 && $span <= $clock_tree_span} {
             set master [expr {$span > $clock_direct_span ? $clock_wide_gate_master : $clock_direct_gate_master}]
             $gate swapMaster [[ord::get_db] findMaster $master]
-            incr direct
+            lappend direct_nets $gated
+            continue
+        }
+        if {$clock_wide_buffer ne "" && [llength $loads] <= $clock_direct_fanout
+                && ![string match *gate.u_icg [$gate getName]]} {
+            lassign [centroid_of $loads] x y
+            set wide_net [clock_net clock_wide_$wide]
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $wide_net
+            }
+            clock_buffer clock_wide_${wide}_buffer $clock_wide_buffer $gated $wide_net $x $y
+            $gate swapMaster [[ord::get_db] findMaster $clock_direct_gate_master]
+            incr wide
             continue
         }
         lappend tree_nets $gated
     }
 }
-puts "clock tree: $direct inferred gates drive their registers without a tree"
+puts "clock tree: [llength $direct_nets] inferred gates drive their registers without a tree, $wide through one buffer"
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -buf_list $clock_tree_buffers \
     -root_buf [lindex $clock_tree_buffers end] -sink_clustering_size $clock_sink_cluster {*}[tree_slew_options $clock_max_slew]
@@ -339,11 +353,31 @@ foreach net [list $clock_pin_net $fabric_net] {
             set target [expr {max($high, $core_latest)}]
         }
         set added [pad_subtrees $net $latencies $spans $target $clock_balance_tolerance $clock_pad_delay clock_pad_$name]
-        puts [format "clock tree: %s round %d, %d sinks from %.1f to %.1f ps (skew %.1f), %d pad buffers added" \
-            $name $round $count $low $high $skew $added]
+        set latest ""
+        dict for {iterm latency} $latencies {
+            if {$latency == $high} {
+                set latest [iterm_name $iterm]
+            }
+        }
+        puts [format "clock tree: %s round %d, %d sinks from %.1f to %.1f ps (skew %.1f, latest %s), %d pad buffers added" \
+            $name $round $count $low $high $skew $latest $added]
         if {$added == 0} {
             break
         }
+    }
+    if {$clock_pad_trim && $net eq $clock_pin_net} {
+        estimate_parasitics -placement
+        set unpadded -Inf
+        dict for {iterm latency} [sink_latencies $net] {
+            if {[pad_of $iterm clock_pad_$name] eq ""} {
+                set unpadded [expr {max($unpadded, $latency)}]
+            }
+        }
+        if {$unpadded == -Inf} {
+            flow_fail "every sink of $name is behind a pad buffer, so there is no latest unpadded sink to trim to"
+        }
+        set trimmed [trim_pads $net $unpadded $clock_trim_margin $clock_trim_skew clock_pad_$name]
+        puts [format "clock tree: %s trimmed to %.1f ps, %d pad buffers taken out" $name $unpadded $trimmed]
     }
 }
 
@@ -369,6 +403,11 @@ foreach net [list $clock_pin_net $fabric_net] {
     lassign [latency_summary [sink_latencies $net]] low high skew count
     puts [format "clock %s: %d flop and SRAM clock pins, latency %.1f to %.1f ps, skew %.1f ps (placement parasitics, late derate)" \
         [[lindex [$net getBTerms] 0] getName] $count $low $high $skew]
+}
+
+# Scan chains in leaf order
+if {$scan_leaf_order} {
+    source [file join $flow_dir scan_reorder.tcl]
 }
 
 # Timing with the tree

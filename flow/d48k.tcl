@@ -26,3 +26,24 @@ set route_hold_margin 14
 set eco_hold_margin 12
 set eco_function_hold 1
 set route_repair_after_hold 1
+
+# Clock tree
+# In run 35 pads ahead of the wide inferred gates took 33 to 38 ps where 24 are counted, and the reclaimer's
+# subtrees ended 24 ps past the latest unpadded sink (branch 5's queue), which set the insertion delay.
+set clock_pad_trim 1
+# Trimmed level with it, the padded subtrees still ended 12 ps past the latest unpadded sink once routed, because
+# the placement estimate prices the trunk's and spine's long wires above the router's upper layers. Trimmed to
+# 18 ps under it, they end about 4 ps past it (runs/run36.rst).
+set clock_trim_margin -18.0
+# Sign-off allows a 60 ps clock edge at the typical corner, about 70 ps at the slow corner here (run 35's worst
+# register pin read 67.5 ps slow and 57.6 ps typical). The tree builder keeps clock_max_slew, 40 ps slow, which
+# leaves 30 ps for the routed wires and the corner. The inferred gates that drove their registers straight are
+# outside the tree builder: in run 35 those whose registers spread over more than 40 um gave them 40 to 67.5 ps,
+# and the others 39.5 ps at most. The wider ones, 141 of 144 in the reclaimer, get one buffer at their registers'
+# centre. A tree under each made the reclaimer's registers the latest of the block by 40 ps.
+set clock_tree_span 40.0
+set clock_wide_buffer BUFx12f_ASAP7_75t_SL
+
+# Scan chains
+# Two in three links between leaf nets took hold buffers in run 35, and no link within one.
+set scan_leaf_order 1

@@ -63,7 +63,7 @@ $(FLOW_DIR)/place_detail.def $(FLOW_DIR)/place_detail.v: $(FLOW_DIR)/place_detai
 	@test -s $@
 
 # Clock tree, repair behind it in both modes, routing, the shift-mode hold ECO and the final database
-$(eval $(call flow_stage,cts,$(FLOW_DIR)/place_detail.odb $(SYNTH_SDC) flow/clock_tree.tcl))
+$(eval $(call flow_stage,cts,$(FLOW_DIR)/place_detail.odb $(SYNTH_SDC) flow/clock_tree.tcl flow/scan_reorder.tcl))
 $(eval $(call flow_stage,cts_repair,$(FLOW_DIR)/cts.odb $(SYNTH_SDC)))
 $(eval $(call flow_stage,shift_hold,$(FLOW_DIR)/cts_repair.odb $(SYNTH_SDC) $(SHIFT_SDC)))
 $(eval $(call flow_stage,global_route,$(FLOW_DIR)/shift_hold.odb $(SYNTH_SDC)))

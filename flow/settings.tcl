@@ -129,6 +129,9 @@ set non_scan_patterns {u_reset_sync.*}
 set scan_enable_fanout 24
 # Release 1.0 lets timing repair remove the tree's buffers (flow/README.rst). A new implementation holds them.
 set scan_enable_hold 0
+# Chains are stitched again after the tree, each register of a leaf net next to the others (flow/scan_reorder.tcl)
+set scan_leaf_order 0
+set scan_leaf_reach 12.0
 # First stages of the mcr_sync instances, which no chain may end on
 set sync_first_stage_patterns {*_sync.stage1*}
 
@@ -160,8 +163,10 @@ set clock_direct_gate_master ICGx4_ASAP7_75t_SL
 set clock_wide_gate_master ICGx8DC_ASAP7_75t_SL
 set clock_direct_fanout 16
 set clock_direct_span 30.0
-# Registers of an inferred gate spread wider than this get a tree after all
+# Registers of an inferred gate spread wider than this get a tree after all, or only one buffer at their centre
+# where clock_wide_buffer names one
 set clock_tree_span 1000.0
+set clock_wide_buffer ""
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_sram_buffer BUFx12f_ASAP7_75t_SL
 set clock_pad_buffer BUFx2_ASAP7_75t_L
@@ -181,6 +186,11 @@ set clock_balance_tolerance 20
 set clock_balance_rounds 6
 # Upper end of a pad buffer's delay at the slow corner, in ps
 set clock_pad_delay 24.0
+# Pads that leave a subtree later than the latest unpadded sink are taken out again, down to the margin, unless a
+# sink below would then fall more than the skew goal under it
+set clock_pad_trim 0
+set clock_trim_margin 2.0
+set clock_trim_skew 60.0
 # What hclk's subtrees are padded to: its own latest sink (fabric), or clk's latest sink (core), so that the
 # shift mode, which times both clocks from one tester edge, needs no hold padding between them
 set clock_fabric_target fabric
