@@ -24,6 +24,7 @@ include grade/cases.mk
 include d48k/d48k.mk
 include tests/counter_case.mk
 include tests/reserve_bound.mk
+include d48k/width_check.mk
 
 .PHONY: all early design-files
 
@@ -47,7 +48,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200 ci-48k reserve-bound-48k counter-case counter-case-mutant
+CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function

@@ -74,8 +74,9 @@ feeds-check-48k: d48k-src
 # Sign-off of the derivative
 # The whole layout to GDS, the feed-point check, the sign-off command with the derivative's configuration, and the
 # own checks on its routed netlist: clock insertion and skew at both corners, hold-buffer and SLVT shares, floorplan
-# and scan targets on the final DEF, scan shift, four-state reset and idle power. All run even when one fails, and
-# the target fails if any does.
+# and scan targets on the final DEF, scan shift, four-state reset and idle power, and the reserve monitor's failing
+# case (reserve-bound-fails, about two minutes with its bench built, so it runs here and not in CI). All run even when
+# one fails, and the target fails if any does.
 D48K_FINAL_DEF = $(D48K_FLOW_DIR)/final.def
 D48K_FINAL_NETLIST = $(D48K_FLOW_DIR)/final.v
 D48K_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(D48K_FINAL_DEF)" "scan-shift SCAN_NETLIST=$(D48K_FINAL_NETLIST)" \
@@ -85,6 +86,7 @@ D48K_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(D48K_FINAL_DEF)" "sca
 # shell variable FAILED
 define d48k_own_checks
 $(D48K_MAKE) feeds-check FEEDS_DEF=$(D48K_FINAL_DEF) || $(1)="$$$(1) feeds-check"; \
+$(MAKE) --no-print-directory reserve-bound-fails || $(1)="$$$(1) reserve-bound-fails"; \
 for check in $(D48K_OWN_CHECKS); do \
   eval "set -- $$check"; \
   $(D48K_MAKE) "$$@" || $(1)="$$$(1) $$1"; \
