@@ -47,3 +47,10 @@ set clock_wide_buffer BUFx12f_ASAP7_75t_SL
 # Scan chains
 # Two in three links between leaf nets took hold buffers in run 35, and no link within one.
 set scan_leaf_order 1
+
+# Repair behind the tree
+# Run 36 ended 10.8 ps short of run 35's setup slack on a 32-bit event counter's carry chain, whose cells run 35's
+# repair had happened to speed up while it sat under the 10 ps margin. Margins of 25 ps at the tree and 15 ps on
+# the global routes lift every path near the worst, so the routed slack no longer rests on that chance.
+set setup_margin 25
+set route_setup_margin 15
