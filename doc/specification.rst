@@ -527,6 +527,38 @@ The reclaimer grows most, by a 4-bit count and nine release decodes per
 cell. It takes releases from all eight branches and feeds the free map, so
 the west units keep their bands in data-flow order, now in a narrower band.
 
+Clock tree and scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's clock structure is release 1.2's: trunk, spine, gates at
+the taps and a balanced subtree under each. Three settings of its own
+change how the tree is finished, and the releases leave them off.
+
+The east end of the spine is about 100 um of trunk farther from the clock
+pin than the west end, so the branches' subtrees set the latest unpadded
+sink, and the west units' subtrees are padded up to it. A pad buffer in
+front of a clock gate or behind a gate's slow edge is slower than the
+24 ps that balancing counts, so the padded subtrees can end past the
+latest unpadded sink. After balancing, each sink that is later than the
+latest unpadded one loses the pad nearest to it, in rounds, unless an
+earliest sink below would then fall more than 60 ps under it. The trim
+aims 18 ps under that sink, because the placement estimate prices the
+trunk's long wires above what the router gives them.
+
+An inferred gate whose registers spread over more than 40 um drives them
+through one buffer at their centre instead of directly. Straight from the
+gate, such registers saw clock edges of up to 67.5 ps at the slow corner.
+
+The chains are stitched by location after the first global placement, as
+in release 1.2, and stitched again once the tree is built, so that the
+registers of one leaf net follow each other. A link between two leaf nets
+is timed with on-chip variation on the whole tree below their common
+point, and two in three such links needed hold buffers, where no link
+within a leaf net did. Each chain keeps its registers and its ends. A
+register, taken in the stitched order, pulls in after it the registers of
+its own leaf net within 12 um, nearest first, and a synchronizer's second
+stage stays right behind its first (``flow/scan_reorder.tcl``).
+
 Pool reserve at 384 cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

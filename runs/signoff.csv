@@ -86,16 +86,16 @@ mcr-48k,bench_fanout4_single_flits_per_kcycle,1000
 mcr-48k,bench_idle_end_ns,1122
 mcr-48k,bench_idle_start_ns,181
 mcr-48k,bench_unloaded_head_latency_cycles,7
-mcr-48k,cell_area_um2,10092.4
+mcr-48k,cell_area_um2,9806.25
 mcr-48k,core_area_um2,54766
 mcr-48k,die_area_um2,56849.9
 mcr-48k,excepted_endpoints,10623
 mcr-48k,exceptions,13
-mcr-48k,hold_slack_ns,0.013267
+mcr-48k,hold_slack_ns,0.013414
 mcr-48k,max_delays_ns,3.132
 mcr-48k,period_ns,0.941
-mcr-48k,power_mw,153.221
-mcr-48k,setup_slack_ns,0.040691
+mcr-48k,power_mw,152.447
+mcr-48k,setup_slack_ns,0.051986
 mcr-48k,synth_cells,57191
 mcr-48k,timed_endpoints,45160
-mcr-48k,wire_length_um,996105
+mcr-48k,wire_length_um,995930
