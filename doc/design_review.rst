@@ -24,7 +24,9 @@ Area, pins per edge, channel density, the crossbar's delay at 941 ps, clock
 insertion by distance, IR drop per area and every width that the bank count
 sets at 384 cells were recomputed and held. The idle ratio, skew and
 hold-buffer share could not be recomputed from the plan and were measured in
-the derivative's first full pass (``runs/run35.rst``).
+the derivative's first full pass (``runs/run35.rst``). The findings on that
+pass, its clock margins, its hold buffers and two checks that had run only
+by hand or once, are rows 18 to 21.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +222,43 @@ the derivative's first full pass (``runs/run35.rst``).
      - The floorplan check on the derivative's placed and routed layouts:
        ``PASS outline: die 292.032 x 194.670 um, aspect 1.500``,
        ``PASS utilization: starting 48.0%`` (run 35)
+   * - 18
+     - Run 35's clk insertion delay at the slow corner was 334.4 ps, 15.6 ps
+       under the 350 ps limit and above the plan's 310 to 320 ps, and its
+       clock edge at the registers 57.6 ps at the typical corner, 2.4 ps under
+       sign-off's 60 ps. The padded subtrees ended 24 ps past the latest
+       unpadded sink once routed, and the wide inferred gates drove registers
+       spread up to 90 um straight.
+     - medium
+     - Balancing trims the pads that leave a subtree past the latest unpadded
+       sink, and inferred gates whose registers spread over 40 um drive them
+       through one buffer at their centre (``flow/d48k.tcl``).
+     - Run 37: insertion 314.7 ps and skew 46.7 ps at the slow corner, clock
+       edge 29.7 ps at the typical corner (``runs/run36.rst``)
+   * - 19
+     - Run 35's hold buffers took 5.94% of the cell area, half again release
+       1.2's 3.88%. Of 5,023 scan chain links between leaf nets, 3,288 took a
+       buffer, where no link within a leaf net did.
+     - low
+     - The chains are stitched again after the tree, in leaf order
+       (``flow/scan_reorder.tcl``). Hanging the SRAM clock pins higher in the
+       tree cut the buffers further but cost insertion delay or SRAM clock
+       edges, so it was not taken.
+     - Run 37: 3,994 hold buffers, 3.38% of the cell area (``runs/run36.rst``)
+   * - 20
+     - The widths that the bank count sets were read at 384 cells, not checked
+       by a tool.
+     - low
+     - A lint check compares the linter's warnings at 12 banks with those at
+       release 1.2's 10 banks and fails on any new one (``scripts/width_check.py``).
+       Both give the same two warnings, none on a width. A width narrowed
+       consistently from end to end would pass it.
+     - ``make width-check-48k`` in CI, seen to fail on a copy with the free
+       count one bit narrower (``make width-check-48k-fails``, in CI)
+   * - 21
+     - The reserve monitor's failing case (``make reserve-bound-fails``) ran
+       once.
+     - low
+     - It takes about 1 minute 42 seconds when its bench is built from
+       scratch, so it runs in the derivative's sign-off and not in CI.
+     - ``make signoff-48k`` and ``make own-checks-48k`` (run 37)
