@@ -5,46 +5,93 @@ Polokwane-MCR was released three times at 1.0625 GHz. Release 1.0 is the
 first implementation, and releases 1.1 and 1.2 are each an ECO on the routed
 database of the release before them. Release 2.0 is the 1.2 GHz grade, a new
 implementation of release 1.2's function in the same outline and with the
-same pins. Every figure below names the run that made it, and the run
+same pins. Release 3.0 is the 48 KB derivative, release 1.2's function with
+12 banks at 1.0625 GHz, a new implementation in its own outline. Every figure below names the run that made it, and the run
 records hold the full reports. The present targets and figures are on the
 `front page <../README.md>`__ of the repository.
 
-The 48 KB derivative (in progress)
-----------------------------------
+Release 3.0 (48 KB derivative)
+------------------------------
 
-The derivative ``mcr-48k`` is release 1.2's function with the planned 12 banks, 384 cells of eight flits (48 KB)
-and 20 macros, laid out from its own synthesis in its own outline (specification, The 48 KB derivative). It is not
-released. Its first full pass is run 35 at commit c021e77 (`Run 35 <../runs/run35.rst>`__), and its RTL is frozen
-as of commit 599a34f (`RTL freeze of the derivative <../runs/rtl_freeze_48k.rst>`__). ``make signoff-48k`` builds
-it and signs it off, with its figures recorded under ``mcr-48k`` in ``runs/signoff.csv`` by run 35.
+Release 3.0 is the derivative ``mcr-48k``: release 1.2's function with the planned 12 banks, 384 cells of eight
+flits (48 KB) and 20 macros, laid out from its own synthesis in its own outline (specification, The 48 KB
+derivative). Its RTL is release 1.2's with the bank count set to 12 by ``d48k/rtl.patch``, frozen as of commit
+599a34f (`RTL freeze of the derivative <../runs/rtl_freeze_48k.rst>`__). Its figures are those of run 37 at commit
+0d7d1c4 (`Runs 36 and 37 <../runs/run36.rst>`__), recorded under ``mcr-48k`` in ``runs/signoff.csv``. It is signed
+off as ``mcr-48k`` beside release 1.2 and the grade, and ``make signoff`` signs off all three, one after another.
 
-Closed:
+History:
 
-- Twelve banks by a one-line patch that make applies to release 1.2's RTL (``d48k/rtl.patch``), with every width
-  that the bank count sets read again at 384 cells. Synthesis gave 57,211 cells.
-- Outline from the first synthesis: die 292.032 x 194.670 um, core 287.712 x 190.350 um at 48.0%, six mirrored
-  pairs of banks with 6.72 um channels. The floorplan and scan check passes on the placed and routed layouts.
-- Placed timing at +5.1 ps before the tree, so neither the floorplan nor the RTL changed for timing, and the read
-  crossbar needed no register (bank 11 to branches 0 and 4 at +178.4 and +253.2 ps on the routed layout).
-- Run 35: the first sign-off failed only the run record, which had no row for the derivative, and the same layout
-  signed off with ``--record`` ended ``SIGNOFF PASS mcr-48k`` in both modes with every own check passing. Setup +40.7 ps at the slow corner, hold +13.6 ps
-  at the fast corner, 153.2 mW on the busy window, IR drop 1.63% (VDD) and 1.79% (VSS), clk insertion and skew
-  334.4 and 45.1 ps at the slow corner, hold buffers 5.94% of the cell area, SLVT 3.31% of the cells, idle power
-  4.20% of full load, head latency 7 cycles and 1,000 flits in 1,000 cycles under fanout 4.
-- The shift mode carries the 1.2 GHz grade's exception on the functional crossings (``constraints/shift_48k.sdc``),
-  listed and checked by ``make shift-crossings-48k``.
+- Run 35 at commit c021e77 was the first full pass (`Run 35 <../runs/run35.rst>`__). The outline came from the
+  first synthesis (57,211 cells): die 292.032 x 194.670 um, core at 48.0%, six mirrored pairs of banks. Placed
+  timing was +5.1 ps before the tree, so neither the floorplan nor the RTL changed for timing, and the read crossbar
+  needed no register. The shift mode took the 1.2 GHz grade's exception on the functional crossings
+  (``constraints/shift_48k.sdc``, checked by ``make shift-crossings-48k``). Run 35 signed off with every own check
+  but left three clock figures close to their limits.
 - The pool's reserve, which no run reaches at 384 cells, is held by a monitor in every run of the bench (``make
   reserve-bound-48k``), and mutant 100 of release 1.2's draw by a directed case (``make counter-case-mutant``).
+  The widths that the bank count sets are checked by the linter against release 1.2's (``make width-check-48k``).
+- Runs 36 and 37 closed the clock margins at their causes. The balancing pads that ended the reclaimer's subtrees
+  past the latest unpadded sink are trimmed, the inferred gates whose registers spread over 40 um drive them
+  through one buffer at their centre, and the scan chains are stitched again after the tree in leaf order. Run 37
+  also raised the setup repair margins, after run 36 had lost 10.8 ps of setup slack on an event counter.
+- The hand-off views were built from run 37 (``make views-48k``). The LEF is unchanged from run 35, and the LEF
+  and timing models are committed in ``d48k/views/``.
 
-Open:
+.. list-table::
+   :header-rows: 1
 
-- Closure and release: no release run has been made, and the derivative's hand-off views (``make views-48k``)
-  are not written yet.
-- clk's insertion delay is 334.4 ps at the slow corner, 15.6 ps under the limit, and the clock slew at the
-  registers 57.6 ps at the typical corner against sign-off's 60 ps.
-- Hold buffers take 5.94% of the cell area, against release 1.2's 3.88%.
-- The SRAM paths, macro power and IR drop are estimates, the IR drop on the assumed bump plan, and DRC ran on the
-  windows that the sign-off command draws.
+   * - Figure
+     - Release 1.2 (run 25)
+     - Derivative, run 35
+     - Release 3.0 (run 37)
+   * - clk insertion / skew, slow corner
+     - 293.0 / 34.7 ps
+     - 334.4 / 45.1 ps
+     - 314.7 / 46.7 ps
+   * - clk insertion / skew, fast corner
+     - 195.7 / 37.1 ps
+     - 217.1 / 34.3 ps
+     - 216.0 / 50.1 ps
+   * - Clock edge at the registers, typical corner
+     - 53.5 ps (``make signoff`` at 248822f)
+     - 57.6 ps
+     - 29.7 ps
+   * - Hold buffers, share of cell area
+     - 3.88%
+     - 5.94% (7,426)
+     - 3.38% (3,994)
+   * - Setup slack, slow corner / hold slack, fast corner
+     - +36.4 / +10.4 ps
+     - +40.7 / +13.6 ps
+     - +52.0 / +13.4 ps
+   * - SLVT cells / idle power against busy
+     - 7.11% / 4.10%
+     - 3.31% / 4.20%
+     - 3.67% / 4.06%
+   * - Power on the busy window / IR drop VDD, VSS
+     - 141.9 mW / 1.48%, 2.04%
+     - 153.2 mW / 1.63%, 1.79%
+     - 152.4 mW / 1.63%, 1.79%
+   * - Routed standard cells / die
+     - 65,588 / 48,946 um2
+     - 73,942 / 56,850 um2
+     - 70,317 / 56,850 um2
+
+Open in release 3.0:
+
+- clk's skew at the fast corner grew from 34.3 to 50.1 ps, within the 80 ps limit. The trim levels the padded
+  subtrees at the slow corner, and at the fast corner the pads speed up more than the long wires of the east
+  branches, so the padded event counters near the clock pin come earliest.
+- The SRAM inputs still take about 1,400 hold buffers, because their clock pins come as late as the registers that
+  launch into them. Hanging them higher in the tree cut the hold buffers to 2.64% but cost insertion delay or SRAM
+  clock edges, so it was not taken (runs 36 and 37, attempts H to J).
+- The derivative's coverage and mutant draw run in its sign-off, not in CI. A mutant that removed the pool's
+  reserve would survive the bench at 384 cells; the monitor is the evidence that those states are never reached.
+- The width check compares the linter's warnings at 12 banks with release 1.2's, so a width narrowed consistently
+  from end to end would pass it.
+- The SRAM paths, macro power and IR drop are estimates, the IR drop on the assumed bump plan over the larger die,
+  and DRC ran on the windows that the sign-off command draws.
 
 Release 2.0 (1.2 GHz grade)
 ---------------------------
