@@ -1,9 +1,5 @@
-# Width check of the 48 KB derivative by the linter. The design checks of the sign-off command give no linter's width
-# warnings, so scripts/width_check.py runs the linter with -Wall (WIDTH* warnings on) on release 1.2's RTL at its 10
-# banks and on the derivative's at 12, reduces each warning to its code, file and message without line numbers, and
-# fails on any warning at 12 banks that release 1.2 does not have, or when the linter cannot run or be read.
-# width-check-48k-fails runs it on a copy of the derivative's RTL whose free-cell count (free_count in
-# mcr_admission.v) is one bit narrower, and passes only when the check fails there for that register.
+# Width check of the 48 KB derivative by the linter, against release 1.2's warnings
+# The design checks of the sign-off command give no width warnings, so this runs the linter itself.
 
 WIDTH_CHECK_DIR = $(D48K_DIR)/width_check
 WIDTH_CHECK_LINTER ?= $(VERILATOR)

@@ -1,12 +1,6 @@
-"""Signal pins of two layouts side by side, edge by edge (release 1.2's routed DEF against the derivative's).
+"""Signal pins of two routed DEFs side by side, edge by edge, as reStructuredText tables.
 
-Reads the DIEAREA and the PINS section of each DEF and puts every signal pin on the edge that its placed point
-lies on. Pins are grouped as the floorplan places them (flow/floorplan.tcl, Pins): the ingress link, the AHB port
-with both clocks and resets, each branch's egress link, the scan chains' ends, and scan_en and scan_mode. For each
-edge it prints a table in reStructuredText of each group's layer and its span along the edge in each layout (from
-the die's lower-left corner, in um, at the pins' centres), single pins by their offset, and whether the pins of
-each group keep their order along the edge. Each DEF is named with the start of its sha256, so that the table says
-which layout it was read from. It exits 1 when the two layouts do not have the same signal pins.
+Exits 1 when the two layouts do not have the same signal pins.
 
 usage: pin_table.py BEFORE.def AFTER.def [--names "Release 1.2" "Derivative"]
 """

@@ -1,18 +1,7 @@
-"""Linter warnings of one copy of the RTL held to those of another, for a change of the bank count.
+"""Linter warnings of the derivative's RTL at 12 banks held to release 1.2's at 10.
 
-Runs the linter (Verilator's --lint-only with -Wall, which has its WIDTH* warnings on) on the reference copy, release
-1.2's RTL at its 10 banks, and on the candidate, the derivative's RTL at 12 banks, each with top mcr and the macro
-models. Each warning is reduced to its code, the base name of its file and its message, without the line and column,
-which move when a file is edited. A warning whose message names widths that differ between the two bank counts is a
-different warning. The check fails on any warning of the candidate that the reference does not have (counted with
-repeats); warnings of the reference that the candidate no longer has are listed and do not fail.
-
-Before the two copies, the linter runs on a probe of one line with a known width mismatch and must report it as a
-WIDTH warning: a linter that prints nothing, or something else, is not taken for a clean design. The top of each
-copy must set BANKS to the count given for it.
-
-Exit 0: no new warning. Exit 1: new warnings, each printed. Exit 2: the linter could not run, its output could not be
-read, the probe was not reported, or a copy's bank count is not the one given.
+A linter that does not report the width mismatch of a one-line probe is not taken for a clean design. Exit 0 when
+there is no new warning, 1 when there are new ones, and 2 when the linter could not run or be read.
 """
 
 import argparse
