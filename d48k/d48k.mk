@@ -200,6 +200,12 @@ views-diff-48k:
 	else exit 1; fi
 	@for corner in slow fast; do python3 -B scripts/liberty_diff.py eco2/views/mcr_$$corner.lib d48k/views/mcr_$$corner.lib || exit 1; done
 
+# The port arcs of the integration notes from the same committed models (scripts/port_arcs.py): each row's worst
+# setup arc or latest output at both corners, then each branch's credit setup and latest output and the resets' arcs
+.PHONY: port-arcs-48k
+port-arcs-48k:
+	@python3 -B scripts/port_arcs.py eco2/views d48k/views --names "Release 1.2" "Derivative"
+
 # The derivative's signal pins against release 1.2's, edge by edge, from the two routed DEFs as they stand in the
 # build folder (scripts/pin_table.py): each group's span or offset along its edge in each product, in the tables of
 # the integration notes. It reads the DEFs without making them, so that it never starts a layout; make eco2-flow and

@@ -5,25 +5,26 @@ Polokwane-MCR is placed once in each router tile, eight times per die. This
 page is for the engineer who places those copies: what the block occupies,
 what the tile and the chip must provide, and what they can rely on. The port
 behaviour itself is in the interface specification. Figures below the
-sections on the 48 KB derivative and releases 2.0, 1.2 and 1.1 are from layout
-run 16 unless a row says otherwise, and the release run of release 1.0 (commit
-21c1849) repeated every one of them on the same layout. Releases 1.1 and 1.2
-change them only as their sections list, the 1.2 GHz grade (release 2.0) as
-its section lists, and the 48 KB derivative, not yet released, as its section
-lists from its run 35.
+sections on releases 3.0, 2.0, 1.2 and 1.1 are from layout run 16 unless a
+row says otherwise, and the release run of release 1.0 (commit 21c1849)
+repeated every one of them on the same layout. Releases 1.1 and 1.2 change
+them only as their sections list, the 1.2 GHz grade (release 2.0) as its
+section lists, and the 48 KB derivative (release 3.0) as its section lists
+from its run 37.
 
-The 48 KB derivative
---------------------
+Release 3.0, the 48 KB derivative
+---------------------------------
 
-The 48 KB derivative ``mcr-48k`` is a third product beside release 1.2 and the grade, not a release yet. It runs
-release 1.2's function and ports with 12 banks, 384 cells of eight flits in place of 320, at release 1.2's
-941 ps (1.0625 GHz) and with release 1.2's functional constraints, in an outline of its own. Its RTL is release
-1.2's with the bank count set to 12 (``d48k/rtl.patch``, frozen as of commit 599a34f), and its layout is a new
-implementation. The figures below are from run 35 (commit c021e77; ``runs/run35.rst``), the derivative's first
-full pass, which ``make signoff-48k SIGNOFF_FLAGS=--record`` signed off (``SIGNOFF PASS mcr-48k``), with every own
-check, and from the view check of its views; release 1.2's are from its run 25 unless a row says otherwise. The
-derivative's release candidate will be laid out and signed off again, and may change every figure of run 35 below,
-so a tile plan should take them as those of run 35 until the release notes name the candidate's run.
+Release 3.0 is the 48 KB derivative ``mcr-48k``, a third product beside release 1.2 and the grade, not a change to
+either. It runs release 1.2's function and ports with 12 banks, 384 cells of eight flits in place of 320, at
+release 1.2's 941 ps (1.0625 GHz) and with release 1.2's functional constraints, in an outline of its own. Its RTL
+is release 1.2's with the bank count set to 12 (``d48k/rtl.patch``, frozen as of commit 599a34f), and its layout is
+a new implementation. The figures below are from run 37 (commit 0d7d1c4; ``runs/run36.rst``), which
+``make signoff-48k SIGNOFF_FLAGS=--record`` signed off (``SIGNOFF PASS mcr-48k``), with every own check, and from
+the view check of its views; release 1.2's are from its run 25 unless a row says otherwise. Against run 35 (commit
+c021e77; ``runs/run35.rst``), the derivative's first full pass, whose figures this section gave before, run 37 keeps
+the outline, the pins and the LEF, and changes the clock arrivals, the slacks, the timing models and the power as
+the tables below give.
 
 What the tile must change to take the derivative in place of release 1.2:
 
@@ -32,7 +33,7 @@ What the tile must change to take the derivative in place of release 1.2:
 
    * - Item
      - Release 1.2
-     - Derivative (run 35)
+     - Derivative (run 37)
    * - Die (the block's outline)
      - 270.972 x 180.630 um, 48,946 um2, aspect 1.500
      - 292.032 x 194.670 um, 56,850 um2, aspect 1.500 (21.060 um wider, 14.040 um taller)
@@ -53,10 +54,10 @@ What the tile must change to take the derivative in place of release 1.2:
        (``constraints/shift_48k.sdc``, below)
    * - Setup slack, functional mode, SS / TT / FF
      - +36.4 / +262.4 / +305.7 ps
-     - +40.7 / +177.7 / +246.2 ps
+     - +52.0 / +223.6 / +279.8 ps
    * - Hold slack, both modes, FF (10 ps kept for the tile)
      - +10.4 ps
-     - +13.6 ps
+     - +13.4 ps
    * - Registers that software sees
      - ``FREE_CELLS`` 320 after reset
      - ``FREE_CELLS`` 384 after reset; every other register as in release 1.2 (below)
@@ -77,9 +78,8 @@ corner, in each product. ``make pins-48k`` writes them from the two routed DEFs 
 release 1.2's from its routed DEF as ``make signoff`` at commit 248822f rebuilt and signed it off
 (``build/eco2/flow/final.def``, sha256 ab9b5119...; its pins equal those of release 1.2's committed LEF and of
 Outline and pins below, which the frozen checks of releases 1.1 and 1.2 hold to release 1.0), the derivative's from
-run 35's final DEF (sha256 dd567f20...). Exact pin shapes are in the derivative's LEF, which the view check holds to
-that DEF. The east edge has no signal pin in
-either product.
+run 37's final DEF (sha256 10dd8cd9...; run 35's gave the same tables). Exact pin shapes are in the derivative's
+LEF, which the view check holds to that DEF. The east edge has no signal pin in either product.
 
 West edge, y:
 
@@ -242,52 +242,55 @@ South edge, x:
 Clocks of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Mean is the average arrival at the registers that sign-off uses for the port budgets (sign-off of run 35,
+Mean is the average arrival at the registers that sign-off uses for the port budgets (sign-off of run 37,
 ``build/signoff/mcr_48k/report.json``), latest the latest register or SRAM clock pin and skew the latest less the
-earliest, from our own figures script (own checks of run 35, ``build/d48k/flow/reports/clock_figures_slow.txt`` and
-``_fast.txt``), all on the routed netlist with extracted parasitics. The tile balances its trees to these figures,
-and the release candidate may move them.
+earliest, from our own figures script (own checks of run 37, ``build/d48k/flow/reports/clock_figures_slow.txt`` and
+``_fast.txt``), all on the routed netlist with extracted parasitics. The tile balances its trees to these figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock and corner
      - Release 1.2, mean / latest
-     - Derivative, mean / latest (run 35)
+     - Derivative, mean / latest (run 37)
      - Release 1.2, skew
-     - Derivative, skew (run 35)
+     - Derivative, skew (run 37)
    * - ``clk``, slow (SS)
      - 267.5 / 293.0 ps
-     - 297.4 / 334.4 ps
+     - 284.4 / 314.7 ps
      - 34.7 ps
-     - 45.1 ps
+     - 46.7 ps
    * - ``clk``, fast (FF)
      - 178.0 / 195.7 ps
-     - 194.2 / 217.1 ps
+     - 188.1 / 216.0 ps
      - 37.1 ps
-     - 34.3 ps
+     - 50.1 ps
    * - ``hclk``, slow (SS)
      - 129.5 / 139.2 ps (latest from run 16)
-     - 126.2 / 138.3 ps
+     - 126.7 / 138.7 ps
      - 8.7 ps (``make signoff`` at 248822f)
-     - 21.4 ps
+     - 21.6 ps
    * - ``hclk``, fast (FF)
      - 75.7 / 81.1 ps (latest from run 16)
-     - 73.3 / 79.6 ps
+     - 73.7 / 80.0 ps
      - 6.3 ps (``make signoff`` at 248822f)
-     - 12.9 ps
+     - 12.7 ps
 
-``clk`` arrives about 30 ps later at the mean and 41 ps later at the latest pin than in release 1.2 (slow corner),
-and 16 and 21 ps later at the fast corner; its latest slow-corner arrival of 334.4 ps is 15.6 ps under the
-specification's 350 ps, and its latest sinks are reclaimer registers in the south of the west band (run 35). ``hclk``
-arrives about as in release 1.2, with a wider spread over its 54 registers.
+``clk`` arrives about 17 ps later at the mean and 22 ps later at the latest pin than in release 1.2 (slow corner),
+and 10 and 20 ps later at the fast corner; its latest slow-corner arrival of 314.7 ps is 35.3 ps under the
+specification's 350 ps, at a reclaimer register in the south of the west band, and its latest fast-corner arrival is
+at branch 5's descriptor queue. Its skew is 12 ps (slow) and 13 ps (fast) wider than release 1.2's, within the
+specification's 80 ps; at the fast corner the earliest pins are event counters of the configuration registers near
+the clock pin (165.9 ps). ``hclk`` arrives about as in release 1.2, with a wider spread over its 54 registers.
 
 Timing models of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty models of the derivative (run 35's layout, ``d48k/views/``) differ from release 1.2's
-(``eco2/views/``) by a median of 11.55 ps (slow) and 8.45 ps (fast) over the same 10,540 tables, each compared at
-20 ps and 5.76 fF, and have the same tables (``make views-diff-48k``). At the ports:
+The Liberty models of the derivative (run 37's layout, ``d48k/views/``) differ from release 1.2's
+(``eco2/views/``) by a median of 8.41 ps (slow) and 2.95 ps (fast) over the same 10,540 tables, each compared at
+20 ps and 5.76 fF, and have the same tables (``make views-diff-48k``). At the ports, each row gives the largest
+value over its pins, both edges and both senses at the same point, that is the worst setup arc or the latest
+output (``make port-arcs-48k``, ``scripts/port_arcs.py``, on the committed models of both products):
 
 .. list-table::
    :header-rows: 1
@@ -299,49 +302,52 @@ The Liberty models of the derivative (run 35's layout, ``d48k/views/``) differ f
      - Derivative, FF
    * - ``in_data`` setup against ``clk``, worst
      - -74.0 ps
-     - -78.4 ps
+     - -84.1 ps
      - -72.6 ps
-     - -73.0 ps
+     - -74.8 ps
    * - ``in_valid`` setup against ``clk``
      - -35.2 ps
-     - -82.6 ps
+     - -93.2 ps
      - -49.1 ps
-     - -71.3 ps
+     - -77.4 ps
    * - ``eg<b>_credit`` setup against ``clk``, worst
      - -16.5 ps
-     - +77.4 ps (``eg5_credit[3]``)
+     - +30.2 ps (``eg5_credit[0]``)
      - -48.3 ps
-     - -6.5 ps (``eg6_credit[0]``)
+     - -30.6 ps (``eg5_credit[0]``)
    * - ``eg<b>_data`` clock to output, latest
      - 449.1 ps
-     - 462.4 ps
+     - 453.6 ps
      - 275.4 ps
-     - 286.4 ps
+     - 287.5 ps
    * - ``in_credit`` clock to output, latest
      - 437.6 ps
-     - 460.4 ps
+     - 436.6 ps
      - 263.3 ps
-     - 271.5 ps
+     - 260.5 ps
    * - ``ahb_hrdata`` clock to output, latest
      - 360.0 ps
-     - 358.3 ps
+     - 359.9 ps
      - 198.5 ps
-     - 198.3 ps
+     - 198.8 ps
    * - ``ahb_hwdata`` setup against ``hclk``, worst
      - -2.4 ps
-     - +25.8 ps
+     - +25.3 ps
      - -8.6 ps
-     - +6.0 ps
+     - +5.6 ps
 
-The egress credit inputs of branches 1, 2, 5 and 6 move most among the link ports: their worst setup arcs at the
-slow corner go from -23.2, -35.0, -92.4 and -20.3 ps to +69.4, +30.4, +77.4 and +76.9 ps, so the tile's credit
-return on those branches has up to 170 ps less room than with release 1.2, within the same 470 ps budget, which
-sign-off meets. The link outputs leave 13 ps (``eg<b>_data``) and 23 ps (``in_credit``) later at the slow corner,
-and ``ahb_hrdata`` as before. The largest changes of all are on the arcs of ``hresetn`` against ``clk`` (setup 90.3
-to -173.6 ps, hold 14.2 to 260.8 ps, slow): as in the grade, release 1.2's shift mode had padded ``hresetn``'s path
-into the core's synchronizer for hold, and the derivative's crossing exception takes that check off. The tile should
-keep ``hresetn`` and ``rst_n`` asynchronous to the other clock, as the block's constraints do, and not time them by
-these arcs.
+Among the link ports, branch 5's credit inputs move most: their worst setup arc at the slow corner goes from -92.4
+to +30.2 ps, so the tile's credit return on branch 5 has up to 123 ps less room than with release 1.2. Those of
+branches 1, 2, 3 and 6 go from -23.2, -35.0, -35.9 and -20.3 ps to +24.8, +11.1, -3.1 and +24.3 ps, 33 to 48 ps
+less, and those of branches 0, 4 and 7 move by 11.4 ps at most; all stay within the same 470 ps budget, which
+sign-off meets. ``in_valid``'s setup arc falls from -35.2 to -93.2 ps, 58 ps more room for the tile. The latest
+link outputs leave 4.5 ps later (``eg<b>_data``) and 1.0 ps earlier (``in_credit``) than in release 1.2 at the slow
+corner, although branch 5's latest output leaves 38 ps later than release 1.2's branch 5 (453.6 against 415.3 ps);
+``ahb_hrdata`` leaves as before. The largest changes of all are on the arcs of ``hresetn`` against ``clk`` (setup
+90.3 to -140.2 ps, hold 14.2 to 222.5 ps, slow): as in the grade, release 1.2's shift mode had padded
+``hresetn``'s path into the core's synchronizer for hold, and the derivative's crossing exception takes that check
+off. The tile should keep ``hresetn`` and ``rst_n`` asynchronous to the other clock, as the block's constraints do,
+and not time them by these arcs.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -351,16 +357,16 @@ Power and IR drop of the derivative
 
    * - Figure
      - Release 1.2 (run 25)
-     - Derivative (run 35)
+     - Derivative (run 37)
    * - Power on the busy window (TT), sign-off
      - 141.9 mW
-     - 153.2 mW
+     - 152.4 mW
    * - of which SRAM macros (an estimate from their abstract views)
      - 115.0 mW
      - 125.4 mW (12 banks and 8 queues)
    * - Standard cells busy and idle (TT, own check), idle against busy
      - 27.317 and 1.120 mW, 4.10%
-     - 28.260 and 1.188 mW, 4.20%
+     - 27.485 and 1.116 mW, 4.06%
    * - Static IR drop at full load, VDD / VSS, with the bump plan below
      - 1.48% / 2.04%
      - 1.63% (11.4 mV) / 1.79% (12.5 mV)
@@ -382,8 +388,8 @@ Registers of the derivative
 The derivative's register map is release 1.2's, with the same offsets, access, fields and widths, and ``ID`` reads
 0x4D43_5201 in both, so no register tells software the bank count. Only ``FREE_CELLS`` reads differently (read in
 the derivative's RTL, ``build/d48k/src/rtl``, against release 1.2's; the locked bench reads 384 after reset in run
-35). The interface specification (``doc/interface.rst``), section The 48 KB derivative, gives every port- and
-register-visible difference in full.
+35, on the RTL that run 37 laid out). The interface specification (``doc/interface.rst``), section The 48 KB
+derivative, gives every port- and register-visible difference in full.
 
 .. list-table::
    :header-rows: 1
@@ -415,10 +421,10 @@ The derivative's views come from ``make views-48k`` into ``build/d48k/flow/views
 1.2's: ``mcr.gds``, ``mcr.lef``, ``mcr_slow.lib`` and ``mcr_fast.lib`` (each written in a session of its own
 corner), ``mcr.v``, ``mcr_slow.spef`` and ``mcr_fast.spef``, and the resolved constraints ``mcr_func_slow.sdc`` to
 ``mcr_shift_fast.sdc``. The committed LEF and Liberty models stand in ``d48k/views/`` (``make views-commit-48k``).
-Today they are run 35's, and they will be built again from the release candidate's layout. The view check against
-run 35's sign-off report passed: the LEF equals the final DEF (292.032 x 194.67 um, 1,458 pins on M4, M5 and M9),
-each model's 5,560 port arcs agree with the block's own timing within 0.2 ps for setup and 0.9 ps for the others,
-each resolved file equals its source, and the worst slacks are within tolerance of sign-off's:
+They are run 37's, rebuilt from its final DEF; the LEF is the same file as run 35's. The view check against run
+37's sign-off report passed: the LEF equals the final DEF (292.032 x 194.67 um, 1,458 pins on M4, M5 and M9), each
+model's 5,560 port arcs agree with the block's own timing within 0.2 ps for setup and 0.8 ps for the others, each
+resolved file equals its source, and the worst slacks are within tolerance of sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -431,30 +437,31 @@ each resolved file equals its source, and the worst slacks are within tolerance 
      - Hold, sign-off
    * - func
      - SS
-     - 33.0
-     - 40.7
-     - 15.7
-     - 13.3
+     - 44.6
+     - 52.0
+     - 19.3
+     - 21.0
    * - func
      - FF
-     - 243.4
-     - 246.2
-     - 13.6
-     - 13.6
+     - 275.6
+     - 279.8
+     - 12.3
+     - 13.4
    * - shift
      - SS
-     - 6,090.0
-     - 6,113.4
-     - 15.7
-     - 13.3
+     - 6,102.7
+     - 6,123.9
+     - 19.3
+     - 21.0
    * - shift
      - FF
-     - 6,476.5
-     - 6,487.9
-     - 13.6
-     - 13.6
+     - 6,485.6
+     - 6,494.2
+     - 12.3
+     - 13.4
 
-``make views-check-48k-fails`` sees the check fail on each of its altered copies.
+``make views-check-48k-fails``, run on run 35's views with the same check, saw the check fail on each of its
+altered copies.
 
 The source constraints are release 1.2's ``constraints/func.sdc`` for the functional mode and
 ``constraints/shift_48k.sdc`` for the shift mode. The derivative's shift mode is release 1.2's with the grade's
@@ -463,7 +470,7 @@ hold check, since no shift cycle captures them (every chain holds flops of one c
 mode's hold repair padded these crossings from ``hclk``, whose tree is about 200 ps shorter than ``clk``'s, and the
 first routed pass missed their one-period functional bound by 74 ps. The exception names the crossing endpoints by
 pin, and ``make shift-crossings-48k`` lists them from the timer on the routed layout and passes only when it names
-exactly them and no chain link: in run 35, 420 endpoints from ``hclk`` into ``clk`` and 34 from ``clk`` into
+exactly them and no chain link: in run 37, 420 endpoints from ``hclk`` into ``clk`` and 34 from ``clk`` into
 ``hclk``, none of the 9,149 chain links. It differs from the grade's list only by the grade's retimed counter
 stage (``g_counter*.low_full*``), which the derivative does not have. A tile that times the block flat in its own
 shift mode should apply the same exception.
