@@ -19,9 +19,10 @@ Release 3.0 is the 48 KB derivative ``mcr-48k``, a third product beside release 
 either. It runs release 1.2's function and ports with 12 banks, 384 cells of eight flits in place of 320, at
 release 1.2's 941 ps (1.0625 GHz) and with release 1.2's functional constraints, in an outline of its own. Its RTL
 is release 1.2's with the bank count set to 12 (``d48k/rtl.patch``, frozen as of commit 599a34f), and its layout is
-a new implementation. The figures below are from run 37 (commit 0d7d1c4; ``runs/run36.rst``), which
-``make signoff-48k SIGNOFF_FLAGS=--record`` signed off (``SIGNOFF PASS mcr-48k``), with every own check, and from
-the view check of its views; release 1.2's are from its run 25 unless a row says otherwise. Against run 35 (commit
+a new implementation. Release 3.0 is commit 9f7af40, and its release run 38 signed it off again from a fresh
+clone on the same final DEF (``runs/release-3.0.rst``). The figures below are from run 37 (commit 0d7d1c4;
+``runs/run36.rst``), which ``make signoff-48k SIGNOFF_FLAGS=--record`` signed off (``SIGNOFF PASS mcr-48k``), with
+every own check, and from the view check of its views; release 1.2's are from its run 25 unless a row says otherwise. Against run 35 (commit
 c021e77; ``runs/run35.rst``), the derivative's first full pass, whose figures this section gave before, run 37 keeps
 the outline, the pins and the LEF, and changes the clock arrivals, the slacks, the timing models and the power as
 the tables below give.

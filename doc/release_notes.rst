@@ -15,10 +15,12 @@ Release 3.0 (48 KB derivative)
 
 Release 3.0 is the derivative ``mcr-48k``: release 1.2's function with the planned 12 banks, 384 cells of eight
 flits (48 KB) and 20 macros, laid out from its own synthesis in its own outline (specification, The 48 KB
-derivative). Its RTL is release 1.2's with the bank count set to 12 by ``d48k/rtl.patch``, frozen as of commit
-599a34f (`RTL freeze of the derivative <../runs/rtl_freeze_48k.rst>`__). Its figures are those of run 37 at commit
-0d7d1c4 (`Runs 36 and 37 <../runs/run36.rst>`__), recorded under ``mcr-48k`` in ``runs/signoff.csv``. It is signed
-off as ``mcr-48k`` beside release 1.2 and the grade, and ``make signoff`` signs off all three, one after another.
+derivative). It is commit 9f7af40. Its RTL is release 1.2's with the bank count set to 12 by ``d48k/rtl.patch``,
+frozen as of commit 599a34f (`RTL freeze of the derivative <../runs/rtl_freeze_48k.rst>`__). Its figures are those
+of run 37 at commit 0d7d1c4 (`Runs 36 and 37 <../runs/run36.rst>`__), recorded under ``mcr-48k`` in
+``runs/signoff.csv``, and its release run 38 repeated them on the same final DEF (`release record of release 3.0
+<../runs/release-3.0.rst>`__). It is signed off as ``mcr-48k`` beside release 1.2 and the grade, and ``make
+signoff`` signs off all three, one after another.
 
 History:
 

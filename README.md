@@ -24,9 +24,11 @@ Release 1.2's figures were made by run 25 at commit c8a0be0, and its
 release run 26 at commit a8ad607 repeated them on the same final DEF.
 Release 2.0's were made by run 33 at commit def0128 (own checks at aa95f87),
 and its release run 34 at commit db151ce repeated them on the same final
-DEF. Release 3.0's were made by run 37 at commit 0d7d1c4.
+DEF. Release 3.0's were made by run 37 at commit 0d7d1c4, and its release
+run 38 at commit 9f7af40, which signed off all three products from a fresh
+clone, repeated them on the same final DEF.
 
-| Target | Limit | Release 1.2 (runs 25 and 26) | Release 2.0 (1.2 GHz grade, runs 33 and 34) | Release 3.0 (48 KB derivative, run 37) |
+| Target | Limit | Release 1.2 (runs 25 and 26) | Release 2.0 (1.2 GHz grade, runs 33 and 34) | Release 3.0 (48 KB derivative, runs 37 and 38) |
 |---|---|---|---|---|
 | Setup slack, slow corner, routed and extracted | met at 941 ps (grade 833 ps) | +36.4 ps | +44.5 ps | +52.0 ps |
 | Hold slack, both modes, slow and fast corners | met, 10 ps kept for the tile | +10.4 ps (fast corner) | +11.9 ps (fast corner) | +13.4 ps (fast corner) |
