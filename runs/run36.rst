@@ -23,6 +23,41 @@ balancing pads out of it showed what set the top:
 - At the tree the placement estimate had those subtrees level with the branches. Routed, they ended 24 ps later,
   because the estimate prices the trunk's and spine's long wires above the router's upper layers.
 
+The three paths below are run 35's, read on its routed layout at the slow corner. Wire is the Manhattan distance
+between the cells of the path, a lower bound on the routed length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Arrival
+     - Cells from the pin
+     - Wire
+     - Where the time goes
+   * - Latest register, ``u_reclaimer.cell_row[25].plane_3[11]`` (south of the west band)
+     - 334.4 ps
+     - 12: pin and fork buffers, the west arm's pad, the west spine driver, the reclaimer's gate, three tree
+       levels, a pad, a wide inferred gate and two pads
+     - about 270 um
+     - 119.4 ps to the west spine, 33.2 ps in the unit's gate, 80.6 ps in its tree, 101.2 ps in the pads and
+       the inferred gate below it
+   * - Latest SRAM clock pin, branch 5's queue (``rclk``)
+     - 309.8 ps
+     - 9: pin and fork buffers, two trunk buffers, the east spine driver, the branch's gate, two tree levels and
+       the SRAM pin's own buffer
+     - about 470 um
+     - 155.1 ps to the east spine, 47.5 ps in the branch's gate, 70.4 ps in its tree, 34.8 ps in the SRAM
+       buffer
+   * - Earliest register, ``branch_slice[2].u_branch.arrival[12]``
+     - 289.2 ps
+     - 9: pin and fork buffers, two trunk buffers, the east spine driver, the branch's gate, two tree levels and
+       an inferred gate
+     - about 430 um
+     - 155.1 ps to the east spine, 45.2 ps in the branch's gate, whose subtree root sits 75 um north of it in
+       the strip, 65.9 ps in its tree, 22.9 ps in the inferred gate
+
+The earliest SRAM clock pin was branch 2's queue at 303.9 ps, on the same trunk as branch 5's.
+
 The balancing step now ends with a trim (``clock_pad_trim``): each sink later than the latest unpadded sink, less
 18 ps (``clock_trim_margin``), loses the pad nearest to it, in rounds, unless an earliest sink below would then
 fall more than 60 ps under the target. The trim works on clk alone.
