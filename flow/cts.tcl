@@ -40,11 +40,27 @@ proc in_config_corner {x y} {
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well apart from their registers. Their
 # clock pins leave the network now and join a leaf net of their own gate's tree once it is built.
+# A pin behind a leaf gate of its own stays on it, and the gate leaves the network instead, to hang on its parent
+# gate's output once the tree under that gate is built.
 set sram_pins {}
+set leaf_gates {}
 foreach macro [concat [macros_of $bank_master] [macros_of $queue_master]] {
     foreach pin {clk rclk wclk} {
         set iterm [$macro findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        if {$clock_leaf_gates} {
+            if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+                flow_fail "[iterm_name $iterm] has no leaf clock gate"
+            }
+            set parent [net_driver [[clock_cell_input $driver] getNet]]
+            if {$parent eq "" || ![string match ICG* [[$parent getMaster] getName]]} {
+                flow_fail "the leaf gate [$driver getName] of [iterm_name $iterm] hangs on no gate"
+            }
+            lappend leaf_gates [list $driver $parent]
+            [clock_cell_input $driver] disconnect
             continue
         }
         lappend sram_pins [list $iterm [$iterm getNet]]
@@ -52,6 +68,9 @@ foreach macro [concat [macros_of $bank_master] [macros_of $queue_master]] {
     }
 }
 puts "clock tree: [llength $sram_pins] SRAM clock pins taken off the network until the tree is built"
+if {$clock_leaf_gates} {
+    puts "clock tree: [llength $leaf_gates] leaf gates taken off their parent gates' nets until the tree is built"
+}
 
 # Taps
 # One on the spine west of the bank row for the west units, one in each pin channel for its two banks and the
@@ -282,6 +301,15 @@ estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -buf_list $clock_tree_buffers \
     -root_buf [lindex $clock_tree_buffers end] -sink_clustering_size $clock_sink_cluster {*}[tree_slew_options $clock_max_slew]
 puts "clock tree: subtrees built on [llength $tree_nets] nets"
+
+# Leaf gates back, each straight on its parent gate's output
+foreach entry $leaf_gates {
+    lassign $entry gate parent
+    [clock_cell_input $gate] connect [[clock_cell_output $parent] getNet]
+}
+if {$clock_leaf_gates} {
+    puts "clock tree: [llength $leaf_gates] leaf gates on their parent gates' outputs"
+}
 
 # SRAM clock pins back
 # An SRAM clock pin loads 25 fF, as much as fifty register pins, so each gets a buffer of its own beside it. The

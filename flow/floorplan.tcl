@@ -147,6 +147,108 @@ foreach inst [concat $banks $queues] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $bank_halo_x -halo_width_y $bank_halo_y
 
+# Leaf clock gates
+# Each macro clock pin's gate stands just outside the macro's halo, as near the pin as the rows allow, sized for the
+# pin's load and fixed there. The spot beside the halo holds the rows' end caps, so the gate takes the first free
+# one in the pin's row going away from the macro, or in the rows nearest to it.
+if {$clock_leaf_gates} {
+    set taken {}
+    foreach inst [[block] getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set row_boxes {}
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]]
+    }
+    set gate_master [[ord::get_db] findMaster $clock_leaf_gate_master]
+    set gate_width [$gate_master getWidth]
+    set gate_height [$gate_master getHeight]
+    set leaf_count 0
+    foreach macro [concat $banks $queues] {
+        set halo [dbu [expr {[lsearch $banks $macro] >= 0 ? $bank_halo_x : $queue_halo}]]
+        set box [$macro getBBox]
+        foreach pin {clk wclk rclk} {
+            set iterm [$macro findITerm $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set gate ""
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        set gate [$driver getInst]
+                    }
+                }
+            }
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+                flow_fail "[$macro getName]/$pin is not driven by a leaf clock gate of its own"
+            }
+            $gate swapMaster $gate_master
+            set pin_box [$iterm getBBox]
+            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            set west [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]}]
+            set site [dbu $site_width]
+            set origin [$core xMin]
+            if {$west} {
+                set start [expr {$origin + (([$box xMin] - $halo - $gate_width - $origin) / $site) * $site}]
+                set step [expr {-$site}]
+            } else {
+                set start [expr {$origin + (([$box xMax] + $halo - $origin + $site - 1) / $site) * $site}]
+                set step $site
+            }
+            set pin_row [expr {$core_y0 + floor(([microns $pin_y] - $core_y0) / $row_height) * $row_height}]
+            set found ""
+            foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+                set y0 [dbu [expr {$pin_row + $offset * $row_height}]]
+                for {set shift 0} {$shift < 100 && $found eq ""} {incr shift} {
+                    set x0 [expr {$start + $shift * $step}]
+                    set x1 [expr {$x0 + $gate_width}]
+                    set y1 [expr {$y0 + $gate_height}]
+                    set orient ""
+                    foreach row $row_boxes {
+                        lassign $row u0 v0 u1 v1 row_orient
+                        if {$v0 == $y0 && $u0 <= $x0 && $x1 <= $u1} {
+                            set orient $row_orient
+                        }
+                    }
+                    if {$orient eq ""} {
+                        continue
+                    }
+                    set clear 1
+                    foreach other $taken {
+                        lassign $other u0 v0 u1 v1
+                        if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        set found [list $x0 $y0 $x1 $y1 $orient]
+                    }
+                }
+                if {$found ne ""} {
+                    break
+                }
+            }
+            if {$found eq ""} {
+                flow_fail "no free place beside [$macro getName]/$pin for its leaf gate"
+            }
+            lassign $found x0 y0 x1 y1 orient
+            $gate setOrient $orient
+            $gate setLocation $x0 $y0
+            $gate setPlacementStatus FIRM
+            lappend taken [list $x0 $y0 $x1 $y1]
+            incr leaf_count
+        }
+    }
+    puts "clock tree: $leaf_count leaf gates of $clock_leaf_gate_master fixed beside their macro clock pins"
+}
+
 # Pins
 # Ingress enters on the west edge level with the bank row. Branch b's link leaves on the north edge (b = 0
 # to 3) or the south edge (b = 4 to 7) within its segment, west of its queue. AHB-Lite, both clocks and both

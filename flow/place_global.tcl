@@ -97,7 +97,7 @@ foreach bank $banks {
     set x [expr {$pins_east ? [$box xMax] + [dbu $bank_halo_x] : [$box xMin] - [dbu $bank_halo_x] - [dbu 1.5]}]
     set y [expr {[$box yMax] - [dbu 5.0]}]
     foreach inst [[block] getInsts] {
-        if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+        if {[regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]] && ![$inst isFixed]
             && [string first "$slice." [string map {\\ {}} [$inst getName]]] == 0} {
             anchor $inst $x $y
             incr arbiters

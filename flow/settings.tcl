@@ -169,6 +169,10 @@ set clock_tree_span 1000.0
 set clock_wide_buffer ""
 set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_sram_buffer BUFx12f_ASAP7_75t_SL
+# Macro clock pins behind leaf gates of their own (mcr-lp): the floorplan puts each gate beside its pin, and the
+# tree hangs it on its parent gate's output with no buffer below it
+set clock_leaf_gates 0
+set clock_leaf_gate_master ""
 set clock_pad_buffer BUFx2_ASAP7_75t_L
 set clock_trunk_step 110.0
 set clock_sink_cluster 20
