@@ -25,6 +25,7 @@ include d48k/d48k.mk
 include tests/counter_case.mk
 include tests/reserve_bound.mk
 include d48k/width_check.mk
+include lp/lp.mk
 include scripts/power_census.mk
 
 .PHONY: all early design-files
