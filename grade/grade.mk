@@ -74,7 +74,7 @@ CENSUS_PERIOD_PS = 833
 define census_run
 @mkdir -p $(2)
 $(call census_session,$(1),$(3),$(4)) CENSUS_OUT=$(abspath $(2))/census.tsv taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/path_census.tcl > $(2)/census.log 2>&1 || { tail -20 $(2)/census.log; exit 1; }
-python3 -B scripts/path_census.py $(2)/census.tsv --period-ps $(CENSUS_PERIOD_PS) --worst $(2)/worst.txt > $(2)/classes.txt
+python3 -B scripts/path_census.py $(2)/census.tsv --period-ps $(CENSUS_PERIOD_PS) $(CENSUS_OPTIONS) --worst $(2)/worst.txt > $(2)/classes.txt
 $(call census_session,$(1),$(3),$(4)) CENSUS_WORST=$(abspath $(2))/worst.txt taskset -c $(FLOW_CPUS) $(LAYOUT_RUN) scripts/path_census.tcl > $(2)/worst.log 2>&1 || { tail -20 $(2)/worst.log; exit 1; }
 @cat $(2)/classes.txt
 @echo "census: classes in $(2)/classes.txt, the worst path of each in $(2)/worst.txt.rpt"

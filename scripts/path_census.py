@@ -8,6 +8,8 @@ import sys
 
 # Named classes, first match wins: (name, what lies between, start pattern, end pattern)
 CLASSES = [
+    ("leaf_gate_enables", "enable of a macro clock pin's own gate: the bank's ram_enable, or a queue store's cover from registers",
+     r"", r"^(bank_slice\[\*\]\.u_ram\.u_clock_gate|branch_slice\[\*\]\.u_queue_ram\.u_(write|read)_gate)\.u_icg$"),
     ("grant_to_branch_state", "bank grant, read_hit over 12 banks, retry and packet start, VC round-robin, credit and queue updates",
      r"^bank_slice\[\*\]\.u_arbiter\.grant(\[\*\])*$", r"^branch_slice\[\*\]\.u_branch\.(?!out_)"),
     ("grant_to_egress", "bank grant, read crossbar select and read_hit, egress register",
@@ -56,7 +58,13 @@ def unit_of(register):
     return ".".join(parts[:-1]) if len(parts) > 1 else "top"
 
 
-def classify(start, end):
+# Classes listed whatever their slack, and the one that --far-bank adds for the write bus into that bank's data pins
+ALWAYS = {"leaf_gate_enables", "write_bus_far_bank"}
+
+
+def classify(start, end, end_pin, far_bank):
+    if far_bank is not None and re.match(rf"^bank_slice\[{far_bank}\]\.u_ram\.u_macro/wd_in\[", end_pin.replace("\\", "")):
+        return "write_bus_far_bank", f"write bus, bank {far_bank}'s write select, its data pins"
     for name, between, start_pattern, end_pattern in CLASSES:
         if re.search(start_pattern, start) and re.search(end_pattern, end):
             return name, between
@@ -69,6 +77,7 @@ def main():
     parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--bin-ps", type=float, default=25.0)
     parser.add_argument("--near-percent", type=float, default=5.0, help="also count endpoints within this share of the period")
+    parser.add_argument("--far-bank", type=int, help="list the write bus into this bank's data pins as a class of its own")
     parser.add_argument("--worst", help="file to write each class's worst path into, one 'class end clock start' a line")
     args = parser.parse_args()
 
@@ -100,9 +109,9 @@ def main():
     classes = collections.defaultdict(list)
     between = {}
     for slack, clock, start, end, stages in endpoints:
-        if slack >= near:
+        name, what = classify(register_of(start), register_of(end), end, args.far_bank)
+        if slack >= near and name not in ALWAYS:
             continue
-        name, what = classify(register_of(start), register_of(end))
         classes[name].append((slack, start, end, stages, clock))
         between[name] = what
 
@@ -110,7 +119,8 @@ def main():
     print(f"census: {len(endpoints)} endpoints timed, {len(failing)} failing, worst {min(e[0] for e in endpoints):.1f} ps, "
           f"total negative slack {sum(e[0] for e in failing):.1f} ps, against {args.period_ps:.0f} ps")
     print()
-    print(f"classes of the endpoints below +{near:.1f} ps ({args.near_percent:g}% of the period), worst first")
+    print(f"classes of the endpoints below +{near:.1f} ps ({args.near_percent:g}% of the period), and of every endpoint "
+          f"in {', '.join(sorted(ALWAYS))}, worst first")
     print(f"{'class':34s} {'failing':>7s} {'near':>5s} {'worst':>8s} {'TNS':>9s} {'stages':>6s}  worst path")
     for name, items in sorted(classes.items(), key=lambda item: min(s for s, *_ in item[1])):
         worst = min(items)
