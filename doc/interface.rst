@@ -513,3 +513,12 @@ the scan chains:
 The scan flops that the derivative adds are core registers on ``clk``, so
 the ``hclk`` chain is unchanged. The lengths of the ``clk`` chains follow
 the layout.
+
+The low-power version
+---------------------
+
+The low-power version ``mcr-lp`` (specification, The low-power version) has release 1.2's ports, pins, registers,
+reset values, credits, cycle timing and error behaviour, and nothing in this document reads differently for it. Its
+clock gates at the macro clock pins open in every cycle in which a macro acts, and a bank that does not write holds
+its data pins at zero, which no port or register can see. The locked bench of release 1.2 passes on it unchanged.
+The scan chains hold the same 8,633 scan flops (chain 1 on ``hclk`` with 54, the other 15 with 571 to 573, run 39).

@@ -577,6 +577,113 @@ the interface and 10 and 11 banks need it. Its unreachability at 384 cells
 is shown by an assertion that holds in every run of the bench
 (``tests/reserve_bound.sv``) rather than by a test that exercises it.
 
+The low-power version
+---------------------
+
+``mcr-lp`` is release 1.2's function, ports, outline and pins at 941 ps, laid out from its own synthesis
+(``lp/rtl.patch`` over release 1.2's RTL, settings in ``flow/lp.tcl``). It changes two things: every macro clock pin
+gets a clock gate of its own, and a bank that does not write sees a quiet data bus. Nothing changes at the ports or
+registers (interface specification, The low-power version).
+
+In release 1.2 a bank runs on its bank gate's clock, which is open in each access cycle and the cycle after it, and
+each queue macro's two clock pins run on the branch gate's clock, which is open whenever the branch has any work.
+The macros' views charge 1.345 pJ on every edge of a clock pin, enabled or not, so a pin that runs every cycle costs
+2.86 mW at 941 ps. On release 1.2's busy window the queue macros' 16 clock pins ran every cycle and the queues were
+never written or read, because every descriptor went straight into a head or next register: 45.7 mW, a third of the
+block's 141.9 mW (``runs/run39.rst``).
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each gate sits inside the macro's wrapper, behind ``mcr_clock_gate``, and takes its clock from the bank or branch
+gate above it, so an idle block still clocks only the trunk. Its test enable is ``scan_mode``, like every other
+gate of the RTL. The macros act only on an enabled edge and their read data holds between reads, so a gate that is
+open in every cycle in which its pin can act changes nothing the block does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Gate
+     - Enable
+     - Why it covers every access
+   * - bank ``clk`` (10)
+     - ``bank_slice[b].u_ram.u_clock_gate``
+     - ``ram_enable``
+     - It is the macro's own ``ce_in``, so the gate opens exactly in the access cycles.
+   * - queue ``wclk`` (8)
+     - ``branch_slice[n].u_queue_ram.u_write_gate``
+     - ``arrival_valid & (holds_words[arrival_vc] | front_count[arrival_vc][1])``
+     - The store is written only for an arriving descriptor that cannot go into the front, which needs words of its
+       VC already in the store or a front that stays full after this cycle's start, and that needs a full front.
+   * - queue ``rclk`` (8)
+     - ``branch_slice[n].u_queue_ram.u_read_gate``
+     - ``|holds_words``
+     - A read is asked for a VC only while the store holds words of it.
+
+``holds_words[v]`` is ``write_pointer[v] != read_pointer[v]``. The queue gates take covers from registers because
+the exact enables come late: the read enable follows the VC arbiter and its credit compare, the branch's longest
+logic, and the write enable follows the start pick. A leaf gate's clock arrives about 76 ps before its macro's and
+its setup is about 71 ps against the macro's 50 ps, so the exact enables would lose about 93 ps there. They stay on
+the macros' pins, where they met in release 1.2. The bank's ``ram_enable`` already feeds the bank gate, which is
+clocked earlier still. The covers leave the gates a wide margin: +303.3 ps on the worst of the 26 enables in run 39.
+
+The gates are not forced open in reset, unlike the unit gates, because the macros have no reset. The assertion in
+``tests/gate_bound.sv``, bound into both wrappers in every run of the bench, fails a run in which ``ce_in``,
+``wen_in`` or ``ren_in`` is high at an edge of the wrapper's clock while its gate is closed.
+
+A macro clock pin loads 25 fF. The RTL's ICGx1 would drive it with a 357 ps edge at the slow corner, over the
+macros' 227 ps limit. The floorplan swaps each of these gates to ``ICGx8DC_ASAP7_75t_SL``
+(``clock_leaf_gate_master``) and fixes it on the first free site outside the macro's halo next to its pin, and the
+tree hangs it straight on its parent gate's output after the parent's subtree is built, with no buffer below it
+(``flow/floorplan.tcl``, ``flow/cts.tcl``). In run 39 every macro clock pin had a 28 to 30 ps edge at the slow
+corner and 15 to 16 ps at the fast corner, and the pins arrived at 265 to 287 ps at the slow corner, inside the
+flops' 253 to 295 ps (release 1.2's pins: 286 to 302 ps behind their own buffers).
+
+Quiet write bus
+~~~~~~~~~~~~~~~
+
+Each bank arbiter drives its bank's data pins as ``({128{held}} & held_data) | ({128{new_write}} & write_data)``,
+where ``new_write`` is the new write that the bank takes this cycle. A bank that does not write sees zeros, so its
+128 data pins and the wires from its select hold still while the shared write bus changes for the other banks. The
+select sits in series with every data pin, which costs setup on the write bus into the farthest bank (+158.5 ps on
+bank 9 in run 39) and adds delay on the hold-bound data pins, where it helps. The sign-off's power run books no
+internal energy on the macros' bus pins, so the saving shows only in the switching of those wires.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-census`` and ``make power-census-lp`` split the sign-off's power on the busy window of the workload run
+(typical corner) from its per-instance report and activity (``scripts/power_census.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (mW)
+     - ``mcr-lp``, run 39 (mW)
+   * - Fixed IR figures of the 18 macros
+     - 58.0
+     - 58.0
+   * - Bank clock pins
+     - 8.1 (clocked in 28% of cycles, accessed in 20%)
+     - 5.7 (clocked and accessed in 20%)
+   * - Queue clock pins
+     - 45.7 (every cycle, never accessed)
+     - 0.0
+   * - Other macro pins and macro leakage
+     - 3.1
+     - 3.2
+   * - Standard cells
+     - 26.9
+     - 24.4
+   * - Total
+     - 141.9
+     - 91.3
+
+Under other traffic the queue gates open as the stores fill: a stalled egress lets descriptors back up, and each
+stored descriptor costs one write edge and, later, one read edge per two descriptors.
+
 Internal interfaces
 -------------------
 
