@@ -26,6 +26,8 @@ include tests/counter_case.mk
 include tests/reserve_bound.mk
 include d48k/width_check.mk
 include lp/lp.mk
+include lp/gate_bound.mk
+include lp/cases.mk
 include scripts/power_census.mk
 
 .PHONY: all early design-files
@@ -50,7 +52,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant
+CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant ci-lp cases-lp
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function

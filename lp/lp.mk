@@ -77,7 +77,8 @@ feeds-check-lp: lp-src
 # The whole layout to GDS, the feed-point check, the sign-off command with the version's configuration, and the own
 # checks on its routed netlist: clock insertion and skew at both corners, hold-buffer and SLVT shares, floorplan and
 # scan targets on the final DEF, scan shift, four-state reset, idle power, the shift mode's crossing exception and the
-# power census. All run even when one fails, and the target fails if any does. The idle-power check runs the bench
+# power census, and the gating assertion's failing case (gate-bound-lp-fails, about two minutes with its bench
+# built, so it runs here and not in CI). All run even when one fails, and the target fails if any does. The idle-power check runs the bench
 # without the gating assertion, whose closing lines would follow the bench's verdict in its logs.
 LP_FINAL_DEF = $(LP_FLOW_DIR)/final.def
 LP_FINAL_NETLIST = $(LP_FLOW_DIR)/final.v
@@ -89,6 +90,7 @@ LP_OWN_CHECKS = handoff-figures macro-pins-lp "flow-check PLACED_DEF=$(LP_FINAL_
 # to the shell variable FAILED
 define lp_own_checks
 $(LP_MAKE) feeds-check FEEDS_DEF=$(LP_FINAL_DEF) || $(1)="$$$(1) feeds-check"; \
+$(MAKE) --no-print-directory gate-bound-lp-fails || $(1)="$$$(1) gate-bound-lp-fails"; \
 for check in $(LP_OWN_CHECKS); do \
   eval "set -- $$check"; \
   $(LP_MAKE) "$$@" || $(1)="$$$(1) $$1"; \
@@ -113,8 +115,9 @@ own-checks-lp: lp-src eco-src
 	echo "own-checks-lp: every own check passed"
 
 # Continuous integration of the version: the sign-off command's design and bench checks on its RTL with the locked
-# bench, the gating assertion in every run of that bench, and the early sign-off of the constraints on its
-# synthesized netlist
+# bench, the same bench again with the gating assertion bound into every run (the sign-off's design check refuses a
+# bench that binds into the design, so the assertion stays out of design.json), and the early sign-off of the
+# constraints on its synthesized netlist
 LP_CI_CHECKS = design,bench
 .PHONY: ci-lp ci-lp-function
 ci-lp-function: lp-src eco-src
@@ -122,7 +125,7 @@ ci-lp-function: lp-src eco-src
 	signoff run $(LP_CONFIG) --only $(LP_CI_CHECKS) --out build/signoff/lp_ci -j 8
 
 ci-lp: ci-lp-function
-	@$(LP_MAKE) bench
+	@$(MAKE) --no-print-directory gate-bound-lp
 	@$(LP_MAKE) early PLACED_DEF=
 
 # Pictures of a stage of the version's layout (FLOW_PICTURE_STAGE, FLOW_PICTURE_NETS as for the release)

@@ -20,12 +20,12 @@ TB_JOBS ?= 4
 TB_VERILATOR_FLAGS = --binary --timing -Wno-fatal --build-jobs $(TB_JOBS) --output-split 20000 -MAKEFLAGS OPT_FAST=-O1
 
 # $(call tb_summary,DIR) judges the logs DIR/RUN.log: a run passes when its last line, apart from
-# the simulator's own closing lines, is BENCH PASS and no line says BENCH FAIL
+# the simulator's own closing lines and the gating assertion's summary, is BENCH PASS and no line says BENCH FAIL
 define tb_summary
 @passed=0; failed=0; \
 for run in $(TB_RUNS); do \
   log=$(1)/$$run.log; \
-  last=$$(grep -v '^- ' $$log | tail -n 1); \
+  last=$$(grep -v -e '^- ' -e '^GATE BOUND [a-z ]* checked ' $$log | tail -n 1); \
   if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
     passed=$$((passed + 1)); echo "PASS $$run"; \
   else \

@@ -4,6 +4,7 @@ The mutants of the release 1.1 bank arbiter apply to the patched copy that make 
 with --rtl. Each changes one line of the arbiter in every bank, and mutant 100 of release 1.2's draw
 applies to that copy too, in one counter only. The mutants named 1200-N are survivors
 of the 1.2 GHz grade's draw and apply to --rtl grade/rtl, each in the one instance that the draw named.
+Those named lp-N are survivors of mcr-lp's draw and apply to --rtl build/lp/src/rtl in the same way.
 
 With --lockstep the copy is built twice, unchanged and mutated, under module names of their own, and
 a wrapper named mcr runs both on the same inputs. The bench sees the unchanged outputs, and the
@@ -137,6 +138,31 @@ def mutant_100(files):
          "          count <= (count + 32'd1) & ((k == 3) ? ~(32'd1 << 21) : ~32'd0);")
 
 
+# Survivors of mcr-lp's draw, on a copy of the version's RTL (--rtl build/lp/src/rtl), each in the instance the draw named
+def lp_11(files):
+    edit(files, "mcr.v",
+         "        .enable      (bank_enable | core_reset),\n        .test_enable (scan_mode),",
+         "        .enable      (bank_enable | core_reset),\n        .test_enable ((bank == 2) ? 1'b1 : scan_mode),")
+
+
+def lp_19(files):
+    edit(files, "mcr_desc_ram.v", "module mcr_desc_ram (", "module mcr_desc_ram #(\n  parameter MUTANT = 0\n) (")
+    edit(files, "mcr_desc_ram.v", "    .wen_in    (write),", "    .wen_in    ((MUTANT == 19) ? 1'b1 : write),")
+    edit(files, "mcr.v", "      mcr_desc_ram u_queue_ram (", "      mcr_desc_ram #(\n        .MUTANT ((branch == 2) ? 19 : 0)\n      ) u_queue_ram (")
+
+
+def lp_29(files):
+    branch_parameter(files, 29, branch=4)
+    edit(files, "mcr_branch.v", "assign queue_write = |store;", "assign queue_write = |(store | ((MUTANT == 29) ? 4'b0010 : 4'b0000));")
+
+
+def lp_102(files):
+    branch_parameter(files, 102, branch=1)
+    edit(files, "mcr_branch.v",
+         "assign queue_write_clock_enable = arrival_valid & (holds_words[arrival_vc] | front_count[arrival_vc][1]);",
+         "assign queue_write_clock_enable = arrival_valid & ((MUTANT == 102) | holds_words[arrival_vc] | front_count[arrival_vc][1]);")
+
+
 MUTANTS = {
     "none": lambda files: None,
     "4": mutant_4,
@@ -158,6 +184,10 @@ MUTANTS = {
     "1200-30": grade_30,
     "1200-94": grade_94,
     "1200-97": mutant_94,
+    "lp-11": lp_11,
+    "lp-19": lp_19,
+    "lp-29": lp_29,
+    "lp-102": lp_102,
 }
 
 
