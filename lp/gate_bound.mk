@@ -38,9 +38,9 @@ gate-bound-lp: lp-src eco-src
 $(GATE_FAILS_COPY): $(LP_SOURCES) lp/gate_bound.mk
 	rm -rf $(GATE_FAILS_DIR)/rtl && mkdir -p $(GATE_FAILS_DIR)
 	cp -r $(LP_SRC)/rtl $(GATE_FAILS_DIR)/
-	sed -i -e 's/^\( *\)assign queue_read_clock_enable = |holds_words;/\1reg read_cover_before;\n\1always @(posedge gated_clk) read_cover_before <= |holds_words;\n\1assign queue_read_clock_enable = (|holds_words) \& read_cover_before;/' \
+	sed -i -e 's/^\( *\)assign queue_read_clock_enable = |may_read;/\1reg read_cover_before;\n\1always @(posedge gated_clk) read_cover_before <= |may_read;\n\1assign queue_read_clock_enable = (|may_read) \& read_cover_before;/' \
 	  $(GATE_FAILS_DIR)/rtl/mcr_branch.v
-	@grep -q 'queue_read_clock_enable = (|holds_words) & read_cover_before' $(GATE_FAILS_DIR)/rtl/mcr_branch.v || \
+	@grep -q 'queue_read_clock_enable = (|may_read) & read_cover_before' $(GATE_FAILS_DIR)/rtl/mcr_branch.v || \
 	  { echo "gate-bound-lp-fails: the read gate's cover was not found in mcr_branch.v"; exit 1; }
 	sed -e 's@^$(LP_SRC)/rtl/@$(GATE_FAILS_DIR)/rtl/@' $(LP_RTL_LIST) > $(GATE_FAILS_LIST)
 	@touch $@
