@@ -82,7 +82,7 @@ feeds-check-lp: lp-src
 # without the gating assertion, whose closing lines would follow the bench's verdict in its logs.
 LP_FINAL_DEF = $(LP_FLOW_DIR)/final.def
 LP_FINAL_NETLIST = $(LP_FLOW_DIR)/final.v
-LP_OWN_CHECKS = handoff-figures macro-pins-lp "flow-check PLACED_DEF=$(LP_FINAL_DEF)" "scan-shift SCAN_NETLIST=$(LP_FINAL_NETLIST)" \
+LP_OWN_CHECKS = handoff-figures "flow-check PLACED_DEF=$(LP_FINAL_DEF)" "scan-shift SCAN_NETLIST=$(LP_FINAL_NETLIST)" \
   "reset-x RESET_NETLISTS='$(LP_DIR)/synth/mcr.v $(LP_FINAL_NETLIST)'" \
   "idle-power TB_FILES='$(ECO_TB_FILES)'" shift-crossings-lp
 
@@ -91,6 +91,7 @@ LP_OWN_CHECKS = handoff-figures macro-pins-lp "flow-check PLACED_DEF=$(LP_FINAL_
 define lp_own_checks
 $(LP_MAKE) feeds-check FEEDS_DEF=$(LP_FINAL_DEF) || $(1)="$$$(1) feeds-check"; \
 $(MAKE) --no-print-directory gate-bound-lp-fails || $(1)="$$$(1) gate-bound-lp-fails"; \
+$(MAKE) --no-print-directory macro-pins-lp || $(1)="$$$(1) macro-pins-lp"; \
 for check in $(LP_OWN_CHECKS); do \
   eval "set -- $$check"; \
   $(LP_MAKE) "$$@" || $(1)="$$$(1) $$1"; \
@@ -168,7 +169,9 @@ power-census-lp:
 # Macro clock pins on the routed layout, one session a corner (scripts/macro_clock_pins.tcl): each pin's leaf gate,
 # load, edge and arrival, and the worst hold slack into the macros' data, address and enable pins against the 10 ps
 # kept for the tile. macro-pins-lp-fails gives bank 0's leaf clock net 4,000 times its capacitance in a copy of the
-# parasitics, and must see the edge at that pin fail.
+# parasitics, and must see the edge at that pin fail. Both read the layout as it stands and never start it, since
+# the version's own checks call them from a make that names the version's RTL list, under which the sources of
+# release 1.2 would be written again from the wrong list.
 LP_MACRO_PINS_DIR = $(LP_DIR)/macro_pins
 # $(call lp_macro_pins,CORNER,SPEF,OUT)
 lp_macro_pins = FLOW_BUILD=$(abspath $(LP_FLOW_DIR)) FLOW_SDC=$(abspath $(SYNTH_SDC)) FLOW_GRADE_SETTINGS=$(abspath $(LP_SETTINGS)) \
@@ -176,7 +179,10 @@ lp_macro_pins = FLOW_BUILD=$(abspath $(LP_FLOW_DIR)) FLOW_SDC=$(abspath $(SYNTH_
 
 .PHONY: macro-pins-lp macro-pins-lp-fails
 macro-pins-lp macro-pins-lp-fails: private THREADS = 4
-macro-pins-lp: flow-lp
+macro-pins-lp:
+	@for file in $(LP_FLOW_DIR)/final.odb $(LP_FLOW_DIR)/final.def $(LP_FLOW_DIR)/final.spef; do \
+	  [ -s $$file ] || { echo "macro-pins-lp: no $$file; make flow-lp builds it"; exit 1; }; \
+	done
 	@mkdir -p $(LP_MACRO_PINS_DIR)
 	@failed=0; \
 	for corner in slow fast; do \
@@ -185,7 +191,7 @@ macro-pins-lp: flow-lp
 	done; \
 	[ $$failed -eq 0 ]
 
-macro-pins-lp-fails: flow-lp
+macro-pins-lp-fails: macro-pins-lp
 	@mkdir -p $(LP_MACRO_PINS_DIR)/altered
 	@net=$$(grep -m 1 -E '^ *- [^ ]+ \( bank_slice\\\[0\\\]\.u_ram\.u_macro clk \)' $(LP_FLOW_DIR)/final.def | awk '{print $$2}'); \
 	  [ -n "$$net" ] || { echo "macro-pins-lp-fails: no clock net at bank 0's macro in the final DEF"; exit 1; }; \
