@@ -106,16 +106,16 @@ mcr-lp,bench_fanout4_single_flits_per_kcycle,1000
 mcr-lp,bench_idle_end_ns,1122
 mcr-lp,bench_idle_start_ns,181
 mcr-lp,bench_unloaded_head_latency_cycles,7
-mcr-lp,cell_area_um2,8905.96
+mcr-lp,cell_area_um2,8953.49
 mcr-lp,core_area_um2,47013.4
 mcr-lp,die_area_um2,48945.7
 mcr-lp,excepted_endpoints,10131
 mcr-lp,exceptions,13
-mcr-lp,hold_slack_ns,0.012389
+mcr-lp,hold_slack_ns,0.012982
 mcr-lp,max_delays_ns,3.132
 mcr-lp,period_ns,0.941
-mcr-lp,power_mw,91.2562
-mcr-lp,setup_slack_ns,0.047438
-mcr-lp,synth_cells,52250
+mcr-lp,power_mw,91.3185
+mcr-lp,setup_slack_ns,0.049605
+mcr-lp,synth_cells,52400
 mcr-lp,timed_endpoints,42592
-mcr-lp,wire_length_um,855340
+mcr-lp,wire_length_um,853623
