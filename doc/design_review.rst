@@ -28,6 +28,14 @@ the derivative's first full pass (``runs/run35.rst``). The findings on that
 pass, its clock margins, its hold buffers and two checks that had run only
 by hand or once, are rows 18 to 21.
 
+The plan of the low-power version ``mcr-lp`` (specification, The low-power
+version) was read by a reviewer with no part in it, against the budgets, in
+ordinary operation and at limits and mode changes, with the kit's views of
+the macros and the clock gate. The gating was worked through a held write, a
+read that loses and comes back, a reset in mid-traffic, scan shift, a
+four-state start and a leaf gate in series under a bank or branch gate, and
+the function held in each. Four faults were shown (rows 22 to 25).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -262,3 +270,53 @@ by hand or once, are rows 18 to 21.
      - It takes about 1 minute 42 seconds when its bench is built from
        scratch, so it runs in the derivative's sign-off and not in CI.
      - ``make signoff-48k`` and ``make own-checks-48k`` (run 37)
+   * - 22
+     - The smallest gate cannot drive a macro clock pin. The pin loads 25 fF,
+       into which ICGx1 takes 184 ps at the slow corner with a 357 ps edge,
+       over the macros' 227 ps limit on all 26 pins. Hung below the bank
+       gate, it puts the farthest bank's pin at 385 to 425 ps, over the
+       350 ps insertion limit and 80 ps after the bank's flops.
+     - high
+     - The floorplan swaps each leaf gate to ``ICGx8DC_ASAP7_75t_SL`` and
+       fixes it beside its pin, and the tree hangs it straight on its parent
+       gate's output (``flow/lp.tcl``, ``clock_leaf_gate_master``).
+     - Run 40: every macro clock pin's edge 28 to 30 ps at the slow corner
+       and 15 to 16 ps at the fast corner (``make macro-pins-lp``, seen to
+       fail with a heavy leaf net), sign-off's clock checks, and insertion and
+       skew over flops and macro clock pins at both corners
+       (``make handoff-figures``)
+   * - 23
+     - The queue gates' enables lose about 93 ps: the gate's clock arrives
+       about 76 ps before the macro's, and its setup is 71 ps against the
+       macro's 50 ps, on the branch's longest logic (VC arbiter and credit
+       compare).
+     - medium
+     - The queue gates open on covers taken from registers alone, and the
+       exact enables stay on the macros' pins (specification, Macro clock
+       gates).
+     - The 26 leaf-gate enables as a class of their own in the routed path
+       census (run 40), the gating assertion in every run of the locked
+       bench (``make gate-bound-lp``, seen to fail on a late read gate),
+       coverage and mutants on ``mcr-lp``, and ``tb_quiet_gates`` with its
+       mutants
+   * - 24
+     - Gating alone leaves the power at 112 to 116 mW against the 115 mW
+       goal, because the write bus costs about 8.4 mW at the banks' data
+       pins and macro leakage 2.3 mW.
+     - medium
+     - A bank that does not write takes neither write bus, and its data pins
+       hold at zero. The census of release 1.2 then showed that the queue
+       clocks alone took 45.7 mW and that sign-off's power books no energy on
+       the macros' bus pins, so the estimate had been far too high.
+     - The power census of release 1.2 and of ``mcr-lp`` (``make
+       power-census``, ``make power-census-lp``, seen to fail on a damaged
+       report) and ``power_mw`` against the goal: 141.9 mW before, 91.3 mW in
+       run 39
+   * - 25
+     - The quiet write bus costs setup, not hold. A select in series with a
+       data pin adds delay and eases hold there.
+     - low
+     - Stated as a setup cost on the write data into the farthest bank.
+     - The write bus into bank 9 as a class of its own in the path census:
+       +128.9 ps placed and +158.5 ps routed (run 39); the hold-buffer share,
+       2.98% (run 39)

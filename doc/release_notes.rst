@@ -10,6 +10,46 @@ same pins. Release 3.0 is the 48 KB derivative, release 1.2's function with
 records hold the full reports. The present targets and figures are on the
 `front page <../README.md>`__ of the repository.
 
+The low-power version, in progress
+---------------------------------
+
+``mcr-lp`` is release 1.2's function, ports, outline and pins at 1.0625 GHz with a clock gate at every macro clock
+pin and a quiet write bus (specification, The low-power version). It is a new implementation, signed off as
+``mcr-lp`` against its own locked limits, whose one new goal is ``power_mw`` at most 115 mW on the workload's busy
+window. It is not a release yet, and ``make signoff`` does not include it; ``make signoff-lp`` signs it off alone.
+
+Its RTL is frozen as of commit 0b2bb24 (`RTL freeze of the low-power version <../runs/rtl_freeze_lp.rst>`__). Its
+figures are those of run 40 at that commit (`Run 40 <../runs/run40.rst>`__), recorded under ``mcr-lp`` in
+``runs/signoff.csv``: ``SIGNOFF PASS mcr-lp`` with every own check, 91.3 mW against release 1.2's 141.9 mW,
+setup +49.6 ps at the slow corner, hold +13.0 ps at the fast corner, clk insertion and skew 291.5 and 52.8 ps at the
+slow corner, IR drop 1.07% and 1.14%, hold buffers 3.51% and SLVT cells 3.33%.
+
+History:
+
+- The census of release 1.2's power (`Run 39 <../runs/run39.rst>`__) found 45.7 mW on the queue macros' 16 clock
+  pins, which ran every cycle while the workload's busy window never wrote or read a queue, 8.1 mW on the bank clock
+  pins, and no energy booked on the macros' bus pins, so the plan's 8.4 mW for the write bus is not in the figure.
+- Run 39 at commit 6a45ce7 was the first full pass: ``SIGNOFF PASS mcr-lp`` at 91.256 mW, with every own check once
+  the idle-power check ran its bench without the gating assertion.
+- The bench showed the queue read gate open while a VC waited for credits. Commit 0b2bb24 narrowed its cover, and
+  run 40 repeated the sign-off on the new RTL; its own checks passed once a target that had written release 1.2's
+  sources from the version's file list was made to read the layout as it stands.
+
+Closed: the power goal, every target of release 1.2 on its own layout, the gating assertion in every run of the
+bench with its failing case, and design review rows 22 to 25.
+
+Open:
+
+- The hand-off views of ``mcr-lp`` were not built, so its LEF has not been compared with release 1.2's. Every
+  signal pin was placed from release 1.2's abstract, and the floorplan check passed on the final DEF.
+- The gating assertion binds into the design, which the sign-off's design check refuses, so it runs in our own bench
+  targets and CI, not in the sign-off's bench or mutant draw. Survivors 19, 29 and 102 of the draw are caught only
+  there and by ``tb_quiet_gates``.
+- A queue gate opens on a cover, not on the exact enable: under backed-up traffic the read gate opens about 16%
+  more often than the store is read (``stall``), and for a VC whose credits are too few for its head packet.
+- The power figures rest on typical-only SRAM views and the specification's per-macro IR figures, so they are
+  estimates, as release 1.2's are.
+
 Release 3.0 (48 KB derivative)
 ------------------------------
 

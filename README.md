@@ -14,7 +14,9 @@ as `mcr`. Release 2.0 is the 1.2 GHz grade (833 ps), a new implementation of
 release 1.2's function in the same outline and with the same pins, signed
 off as `mcr-1200`. Release 3.0 is the 48 KB derivative, release 1.2's
 function at 1.0625 GHz with the planned 12 banks (384 cells, 48 KB) in its
-own outline of 292.032 x 194.670 um, signed off as `mcr-48k`.
+own outline of 292.032 x 194.670 um, signed off as `mcr-48k`. A fourth,
+the low-power version `mcr-lp` with a clock gate at every macro clock pin, is
+in progress; its state is in the [release notes](doc/release_notes.rst).
 
 <img src="runs/run37_final.png" alt="Routed layout of release 3.0, the 48 KB derivative (run 37)" width="480">
 
@@ -63,8 +65,9 @@ function checks, the layout through detailed placement, the equivalence
 proof and the early sign-off, and the function checks, directed cases and
 arbiter proof of release 1.1's patched RTL and of the grade, the design
 and bench checks, early sign-off, reserve monitor and width check of the
-derivative, and the counter case. `make` alone synthesizes, proves equivalence and runs
-the early sign-off.
+derivative, the counter case, and the design and bench checks, the bench with its
+gating assertion, the early sign-off and the directed cases of the low-power version.
+`make` alone synthesizes, proves equivalence and runs the early sign-off.
 
 The whole sign-off runs outside CI:
 
@@ -73,6 +76,7 @@ The whole sign-off runs outside CI:
     make signoff-1.2                      # release 1.2 alone
     make signoff-1200                     # the 1.2 GHz grade alone
     make signoff-48k                      # the 48 KB derivative alone
+    make signoff-lp                       # the low-power version mcr-lp, not part of make signoff yet
     make signoff-1.0                      # release 1.0, judged against its own recorded figures
     make signoff-1.1                      # release 1.1, judged against its own recorded figures
     make views                            # the hand-off views of release 1.2 and their check
@@ -101,9 +105,10 @@ be a link to a cache folder.
 | `eco2/` | release 1.2: the ECO's make include, start hash and committed views |
 | `grade/` | the 1.2 GHz grade (release 2.0): its RTL tree, design description, make includes and committed views |
 | `d48k/` | the 48 KB derivative (release 3.0): its RTL patch, design description, make includes and committed views |
+| `lp/` | the low-power version mcr-lp: its RTL patch, design description and make includes |
 | `models/`, `model/` | our simulation models of the macros and the clock gate, and the protocol models |
 | `tb/`, `tests/` | testbench, reference model, gate-level checks, arbiter proof, mutants and directed cases |
-| `constraints/` | SDC for the functional and shift modes of the three products |
+| `constraints/` | SDC for the functional and shift modes of each product |
 | `flow/` | layout scripts, one per stage, and their settings |
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
