@@ -113,4 +113,6 @@ leaf-gate enable is now a bank's: the branch's read request, the bank's ``ram_en
 The power census of run 40 matches run 39's to within 0.1 mW on every item: the queue clocks take nothing and the
 bank clocks 5.717 mW, since the workload's busy window never fills a store.
 
+The macro clock pins, one by one at both corners, are in ``runs/run40_macro_pins.txt``.
+
 Not run: the hand-off views, so the LEF was not compared with release 1.2's.
