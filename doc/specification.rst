@@ -630,7 +630,7 @@ the exact enables come late: the read enable follows the VC arbiter and its cred
 logic, and the write enable follows the start pick. A leaf gate's clock arrives about 76 ps before its macro's and
 its setup is about 71 ps against the macro's 50 ps, so the exact enables would lose about 93 ps there. They stay on
 the macros' pins, where they met in release 1.2. The bank's ``ram_enable`` already feeds the bank gate, which is
-clocked earlier still. The covers leave the gates a wide margin: +303.3 ps on the worst of the 26 enables in run 39.
+clocked earlier still. The gates keep a wide margin: +261.4 ps on the worst of the 26 enables in run 40, a bank's.
 
 The gates are not forced open in reset, unlike the unit gates, because the macros have no reset. The assertion in
 ``tests/gate_bound.sv``, bound into both wrappers in every run of the bench, fails a run in which ``ce_in``,
@@ -640,9 +640,9 @@ A macro clock pin loads 25 fF. The RTL's ICGx1 would drive it with a 357 ps edge
 macros' 227 ps limit. The floorplan swaps each of these gates to ``ICGx8DC_ASAP7_75t_SL``
 (``clock_leaf_gate_master``) and fixes it on the first free site outside the macro's halo next to its pin, and the
 tree hangs it straight on its parent gate's output after the parent's subtree is built, with no buffer below it
-(``flow/floorplan.tcl``, ``flow/cts.tcl``). In run 39 every macro clock pin had a 28 to 30 ps edge at the slow
-corner and 15 to 16 ps at the fast corner, and the pins arrived at 265 to 287 ps at the slow corner, inside the
-flops' 253 to 295 ps (release 1.2's pins: 286 to 302 ps behind their own buffers).
+(``flow/floorplan.tcl``, ``flow/cts.tcl``). In run 40 every macro clock pin had a 28 to 30 ps edge at the slow
+corner and 15 to 16 ps at the fast corner, and the pins arrived at 258 to 285 ps at the slow corner, inside the
+flops' 239 to 292 ps (release 1.2's pins on the layout of runs 25 and 26: 286 to 302 ps behind their own buffers).
 
 Quiet write bus
 ~~~~~~~~~~~~~~~
@@ -650,8 +650,8 @@ Quiet write bus
 Each bank arbiter drives its bank's data pins as ``({128{held}} & held_data) | ({128{new_write}} & write_data)``,
 where ``new_write`` is the new write that the bank takes this cycle. A bank that does not write sees zeros, so its
 128 data pins and the wires from its select hold still while the shared write bus changes for the other banks. The
-select sits in series with every data pin, which costs setup on the write bus into the farthest bank (+158.5 ps on
-bank 9 in run 39) and adds delay on the hold-bound data pins, where it helps. The sign-off's power run books no
+select sits in series with every data pin, which costs setup on the write bus into the farthest bank (+159.1 ps on
+bank 9 in run 40) and adds delay on the hold-bound data pins, where it helps. The sign-off's power run books no
 internal energy on the macros' bus pins, so the saving shows only in the switching of those wires.
 
 Where the power goes
@@ -665,7 +665,7 @@ Where the power goes
 
    * - Item
      - Release 1.2 (mW)
-     - ``mcr-lp``, run 39 (mW)
+     - ``mcr-lp``, run 40 (mW)
    * - Fixed IR figures of the 18 macros
      - 58.0
      - 58.0
@@ -677,10 +677,10 @@ Where the power goes
      - 0.0
    * - Other macro pins and macro leakage
      - 3.1
-     - 3.2
+     - 3.1
    * - Standard cells
      - 26.9
-     - 24.4
+     - 24.5
    * - Total
      - 141.9
      - 91.3

@@ -139,8 +139,9 @@ Figures against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2's figures are those of its sign-off by ``make signoff`` at commit 248822f (the DEF of runs 25 and 26).
-The clock figures of both come from ``make handoff-figures`` on the routed netlist, and the macro pins from
-``scripts/macro_clock_pins.tcl`` on each final database.
+The clock figures of both come from ``scripts/clock_tree_figures.tcl`` (``make handoff-figures``) on the routed
+netlist, and the macro pins from ``scripts/macro_clock_pins.tcl`` on each final database, both run on release 1.2's
+by hand.
 
 .. list-table::
    :header-rows: 1
