@@ -39,3 +39,4 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 38,"57,211 cells, 9,135 registers","release run of the three products from a fresh clone: make signoff SIGNOFF_FLAGS=--release, make views-48k",52.0,0.0,13.4,0,0,27477,"release 3.0 at 9f7af40: SIGNOFF PASS mcr (31 passed), mcr-1200 (29 passed) and mcr-48k (29 passed, record judged against run 37), every own check of all three, exit 0 in 72.3 minutes; view check passed; the derivative's final DEF byte for byte run 37's (runs/release-3.0.rst)"
 39,"52,268 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-lp, --record)",47.4,0.0,12.4,0,0,23768,"low-power version mcr-lp, first full pass: leaf clock gates at the 26 macro clock pins and a quiet write bus (lp/rtl.patch), release 1.2's outline and pins; power 91.3 mW against 141.9 (goal 115), census before and after (runs/run39.rst)"
 40,"52,418 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-lp, --record; own checks rerun after a target fault)",49.6,0.0,13.0,0,0,23816,"mcr-lp at 0b2bb24, its RTL freeze: the queue read gate narrowed to VCs that may be read (170,713 openings for 146,992 reads in the bench's stall run, against 258,857); power 91.3 mW, clk insertion and skew 291.5 and 52.8 ps at SS (runs/run40.rst, runs/rtl_freeze_lp.rst)"
+41,"52,418 cells, 8,635 registers","sign-off, both modes, and every own check from a fresh clone with an empty build folder and HOME (SIGNOFF PASS mcr-lp, record judged against run 40)",49.6,0.0,13.0,0,0,23816,"mcr-lp at d667698: make signoff-lp rebuilt run 40's final DEF byte for byte and passed every own check in 21.8 minutes (runs/run40.rst)"
