@@ -34,6 +34,11 @@ History:
 - The bench showed the queue read gate open while a VC waited for credits. Commit 0b2bb24 narrowed its cover, and
   run 40 repeated the sign-off on the new RTL; its own checks passed once a target that had written release 1.2's
   sources from the version's file list was made to read the layout as it stands.
+- Run 41 repeated run 40 from a fresh clone of commit d667698 with an empty build folder and HOME: the same final
+  DEF, ``SIGNOFF PASS mcr-lp`` with the record judged against run 40, and every own check, in 21.8 minutes.
+- CI now also runs the version's design and bench checks, its bench with the gating assertion, its early sign-off
+  and its directed cases. A fresh clone with an empty HOME passed all 15 steps in 22 minutes 40 seconds, against
+  about 16 minutes before; nothing was moved out of CI.
 
 Closed: the power goal, every target of release 1.2 on its own layout, the gating assertion in every run of the
 bench with its failing case, and design review rows 22 to 25.
