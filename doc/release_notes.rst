@@ -11,7 +11,7 @@ records hold the full reports. The present targets and figures are on the
 `front page <../README.md>`__ of the repository.
 
 The low-power version, in progress
----------------------------------
+----------------------------------
 
 ``mcr-lp`` is release 1.2's function, ports, outline and pins at 1.0625 GHz with a clock gate at every macro clock
 pin and a quiet write bus (specification, The low-power version). It is a new implementation, signed off as
