@@ -277,6 +277,10 @@ protocol model page (``doc/model.rst``). In the RTL:
 * A credit counts against its cap until its head arrives. The arriving head
   hands its credit back to the cap compare in the same cycle, so one VC can
   reach one packet a cycle at a cap of 4.
+* The outstanding count rises at the edge that loads a credit into the
+  ``in_credit`` register, one edge before the upstream samples it. The
+  ingress is therefore given the count less the credit being driven, so a
+  head finds only credits that the upstream already holds.
 * A branch's descriptor slot counts as used from the head's arrival until
   the packet's head flit is on the egress link.
 * The first credit goes out at the fourth edge after reset release.
@@ -356,7 +360,14 @@ Branch
 Each branch keeps a head and a next descriptor register per VC, both
 filled by one read of a two-descriptor word, so a VC can start a packet
 every cycle. A descriptor goes straight into the head or next register when
-the queue behind them is empty and no queue read is in flight. The VC
+the queue behind them is empty and no queue read is in flight. The word
+read last stays on the store's outputs, and the front takes from it what it
+has room for. A word read before its second slot was written brings one
+descriptor, and so does a word read from its second slot. To keep one start
+a cycle after such a word, a VC whose cached descriptors all go at the next
+edge, whether it starts or not, reads the slot after them at that same edge.
+That is the case for one cached descriptor with at most one in the front,
+and for two with the front empty, and both are known from registers. The VC
 arbiter picks round-robin among VCs whose head packet has egress credits
 for all its flits. The branch then issues one read a cycle without waiting
 for the grant of the read ahead, because the grant comes back across the
@@ -705,7 +716,7 @@ Internal interfaces
      - comb, cycle N: a credited head is taken
    * - ``credit_available``
      - admission to ingress
-     - reg: the VC has an outstanding credit
+     - reg: the VC has an outstanding credit that the upstream has sampled
    * - ``free_cell``
      - free map to ingress
      - reg: first cell of the list found ahead

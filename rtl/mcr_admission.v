@@ -97,7 +97,9 @@ module mcr_admission #(
       assign below_cap_after = (outstanding[v] - 4'd1) < config_cap[v*4 +: 4];
       assign below_cap = arrival[v] ? below_cap_after : below_cap_now;
       assign eligible[v] = ready & config_enable & below_cap & room_ok & pool_ok;
-      assign credit_available[v] = (outstanding[v] != 4'd0);
+      // A credit counts for a head only once its pulse is on in_credit, since the upstream samples it an edge
+      // after the credit register loads and outstanding counts it
+      assign credit_available[v] = (outstanding[v] != {3'b0, credit[v]});
     end
   endgenerate
 

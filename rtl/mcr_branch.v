@@ -411,6 +411,8 @@ module mcr_branch #(
   wire [45:0] word_read = queue_read_data;
   /* verilator lint_on UNUSEDSIGNAL */
   wire [3:0]       want;
+  wire [3:0]       clears;
+  wire [4:0]       read_next [0:3];
   wire [3:0]       store;
   wire [1:0]       taken_half [0:3];
   wire [3:0]       refill;
@@ -456,9 +458,19 @@ module mcr_branch #(
       assign next_next = (kept == 2'd2) ? next_desc[v] : ((kept == 2'd1) ? incoming : slot_high);
       assign changed = pick[v] | absorb_first | bypass;
 
-      // Read the store ahead while the front has room, or while its head can start now
-      assign want[v] = (stored != 5'd0)
-                     & ~((cache_vc == v) & (|cache_half))
+      // Halves of the last word read that this edge takes whether the VC starts or not: one while the front
+      // holds one descriptor or none, two while it is empty
+      wire own_cache = (cache_vc == v) & (|cache_half);
+      wire one_half = cache_half[0] ^ cache_half[1];
+
+      assign clears[v] = own_cache & ((front_count[v] == 2'd0) | ((front_count[v] == 2'd1) & one_half));
+      assign read_next[v] = read_pointer[v] + (own_cache ? {3'b0, ~one_half, one_half} : 5'd0);
+
+      // Read the store ahead while the front has room, or while its head can start now. A VC whose cached
+      // halves all go at this edge reads the slot after them at the same edge, so that a word that brings
+      // a single descriptor, after a read that came before its second slot was written, costs no start.
+      assign want[v] = (write_pointer[v] != read_next[v])
+                     & (~own_cache | clears[v])
                      & ((front_count[v] != 2'd2) | eligible[v]);
       assign refill[v] = (cache_vc == v) & (|cache_half) & (front_count[v] != 2'd2);
 
@@ -503,10 +515,10 @@ module mcr_branch #(
 
   assign reading = |want;
   assign read_vc = {read_pick[3] | read_pick[2], read_pick[3] | read_pick[1]};
-  assign read_from = ({5{read_pick[0]}} & read_pointer[0])
-                   | ({5{read_pick[1]}} & read_pointer[1])
-                   | ({5{read_pick[2]}} & read_pointer[2])
-                   | ({5{read_pick[3]}} & read_pointer[3]);
+  assign read_from = ({5{read_pick[0]}} & read_next[0])
+                   | ({5{read_pick[1]}} & read_next[1])
+                   | ({5{read_pick[2]}} & read_next[2])
+                   | ({5{read_pick[3]}} & read_next[3]);
   assign read_stored = (({5{read_pick[0]}} & write_pointer[0])
                      | ({5{read_pick[1]}} & write_pointer[1])
                      | ({5{read_pick[2]}} & write_pointer[2])
