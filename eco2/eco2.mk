@@ -153,7 +153,7 @@ ECO2_OWN_CHECKS = eco2-check eco-check scan-enable-timing layout-views handoff-f
   "scan-shift SCAN_NETLIST=$(ECO2_FINAL_NETLIST)" "reset-x RESET_NETLISTS='$(ECO_SYNTH_NETLIST) $(ECO2_FINAL_NETLIST)'" \
   idle-power
 
-.PHONY: views views-commit-eco2 signoff signoff-1.2
+.PHONY: views views-commit-eco2 signoff-1.2
 views: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SPEF)
 	$(MAKE) --no-print-directory layout-views $(ECO2_OVERRIDES)
 
@@ -172,16 +172,6 @@ signoff-1.2: $(ECO2_GDS) $(ECO2_FINAL_DEF) $(ECO2_FINAL_NETLIST) $(ECO2_FINAL_SP
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-1.2: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1.2: the sign-off command and every own check passed"
-
-# The three products, release 1.2 (mcr), the 1.2 GHz grade (mcr-1200) and the 48 KB derivative (mcr-48k), one
-# after another, since two sign-off runs side by side ran the machine out of memory. SIGNOFF_FLAGS reaches all three.
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-1.2 || failed="$$failed signoff-1.2"; \
-	$(MAKE) --no-print-directory signoff-1200 || failed="$$failed signoff-1200"; \
-	$(MAKE) --no-print-directory signoff-48k || failed="$$failed signoff-48k"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: all three products passed the sign-off command and every own check"
 
 # Picture of the ECO's final DEF, drawn by OpenROAD without a display
 .PHONY: eco2-picture
