@@ -433,6 +433,7 @@ module mcr_branch #(
   wire [3:0]       want;
   wire [3:0]       clears;
   wire [4:0]       read_next [0:3];
+  wire [3:0]       read_both;
   wire [3:0]       store;
   wire [1:0]       taken_half [0:3];
   wire [3:0]       refill;
@@ -531,10 +532,16 @@ module mcr_branch #(
       assign clears[v] = own_cache & ((front_count[v] == 2'd0) | ((front_count[v] == 2'd1) & one_half));
       assign read_next[v] = read_pointer[v] + (own_cache ? {3'b0, ~one_half, one_half} : 5'd0);
 
+      // Slots written behind the read's start, counted per VC ahead of the read order so that the order only
+      // selects
+      wire [4:0] behind = write_pointer[v] - read_next[v];
+
+      assign read_both[v] = (behind > 5'd1);
+
       // Read the store ahead while the front has room, or while its head can start now. A VC whose cached
       // halves all go at this edge reads the slot after them at the same edge, so that a word that brings
       // a single descriptor, after a read that came before its second slot was written, costs no start.
-      assign want[v] = (write_pointer[v] != read_next[v])
+      assign want[v] = (behind != 5'd0)
                      & (~own_cache | clears[v])
                      & ((front_count[v] != 2'd2) | eligible[v]);
       assign refill[v] = (cache_vc == v) & (|cache_half) & (front_count[v] != 2'd2);
@@ -564,8 +571,7 @@ module mcr_branch #(
   wire [3:0] read_pick;
   wire       reading;
   wire [1:0] read_vc;
-  wire [4:0] read_from;
-  wire [4:0] read_stored;
+  wire [3:0] read_from;
 
   mcr_round_robin #(
     .WIDTH (4)
@@ -580,21 +586,17 @@ module mcr_branch #(
 
   assign reading = |want;
   assign read_vc = {read_pick[3] | read_pick[2], read_pick[3] | read_pick[1]};
-  assign read_from = ({5{read_pick[0]}} & read_next[0])
-                   | ({5{read_pick[1]}} & read_next[1])
-                   | ({5{read_pick[2]}} & read_next[2])
-                   | ({5{read_pick[3]}} & read_next[3]);
-  assign read_stored = (({5{read_pick[0]}} & write_pointer[0])
-                     | ({5{read_pick[1]}} & write_pointer[1])
-                     | ({5{read_pick[2]}} & write_pointer[2])
-                     | ({5{read_pick[3]}} & write_pointer[3])) - read_from;
+  assign read_from = ({4{read_pick[0]}} & read_next[0][3:0])
+                   | ({4{read_pick[1]}} & read_next[1][3:0])
+                   | ({4{read_pick[2]}} & read_next[2][3:0])
+                   | ({4{read_pick[3]}} & read_next[3][3:0]);
 
   // Only slots written before this edge count, because the store returns the old word for a slot written now
   always @(posedge gated_clk) begin
     if (reset) begin
       cache_half <= 2'b00;
     end else if (reading) begin
-      cache_half <= {read_from[0] | (read_stored > 5'd1), ~read_from[0]};
+      cache_half <= {read_from[0] | (|(read_pick & read_both)), ~read_from[0]};
     end else begin
       cache_half <= cache_half & ~(taken_half[0] | taken_half[1] | taken_half[2] | taken_half[3]);
     end
