@@ -25,10 +25,12 @@ include d48k/d48k.mk
 include tests/counter_case.mk
 include tests/reserve_bound.mk
 include d48k/width_check.mk
+include r13/r13.mk
 include lp/lp.mk
 include lp/gate_bound.mk
 include lp/cases.mk
 include scripts/power_census.mk
+include tests/port_cases.mk
 
 .PHONY: all early design-files
 
@@ -52,7 +54,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci equiv-placed early ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant ci-lp cases-lp
+CI_STEPS = ci-function bench-units flow-ci-1.3 ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant ci-lp cases-lp port-cases port-cases-before egress-rate egress-rate-full
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function

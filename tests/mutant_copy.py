@@ -163,6 +163,92 @@ def lp_102(files):
          "assign queue_write_clock_enable = arrival_valid & ((MUTANT == 102) | holds_words[arrival_vc] | front_count[arrival_vc][1]);")
 
 
+# The RTL as it was before the two port mends, on a copy of any product's RTL, for the directed cases that must fail
+# there: a head counted a credit from the edge that registered it, and a VC's store read waited until its cached
+# halves had gone
+def before_credit_edge(files):
+    edit(files, "mcr_admission.v",
+         "      // A credit counts for a head only once its pulse is on in_credit, since the upstream samples it an edge\n"
+         "      // after the credit register loads and outstanding counts it\n"
+         "      assign credit_available[v] = (outstanding[v] != {3'b0, credit[v]});\n",
+         "      assign credit_available[v] = (outstanding[v] != 4'd0);\n")
+
+
+STORE_READ_MENDED = (
+    "      // Halves of the last word read that this edge takes whether the VC starts or not: one while the front\n"
+    "      // holds one descriptor or none, two while it is empty\n"
+    "      wire own_cache = (cache_vc == v) & (|cache_half);\n"
+    "      wire one_half = cache_half[0] ^ cache_half[1];\n"
+    "\n"
+    "      assign clears[v] = own_cache & ((front_count[v] == 2'd0) | ((front_count[v] == 2'd1) & one_half));\n"
+    "      assign read_next[v] = read_pointer[v] + (own_cache ? {3'b0, ~one_half, one_half} : 5'd0);\n"
+    "\n"
+    "      // Read the store ahead while the front has room, or while its head can start now. A VC whose cached\n"
+    "      // halves all go at this edge reads the slot after them at the same edge, so that a word that brings\n"
+    "      // a single descriptor, after a read that came before its second slot was written, costs no start.\n"
+    "      assign want[v] = (write_pointer[v] != read_next[v])\n"
+    "                     & (~own_cache | clears[v])\n"
+    "                     & ((front_count[v] != 2'd2) | eligible[v]);\n")
+
+STORE_READ_BEFORE = (
+    "      // Read the store ahead while the front has room, or while its head can start now\n"
+    "      assign want[v] = (write_pointer[v] != read_pointer[v])\n"
+    "                     & ~((cache_vc == v) & (|cache_half))\n"
+    "                     & ((front_count[v] != 2'd2) | eligible[v]);\n")
+
+
+GRADE_STORE_READ_MENDED = (
+    "      // Halves of the last word read that this edge takes whether the VC starts or not: one while the front\n"
+    "      // holds one descriptor or none, two while it is empty\n"
+    "      wire own_cache = (cache_vc == v) & (|cache_half);\n"
+    "      wire one_half = cache_half[0] ^ cache_half[1];\n"
+    "\n"
+    "      assign clears[v] = own_cache & ((front_count[v] == 2'd0) | ((front_count[v] == 2'd1) & one_half));\n"
+    "      assign read_next[v] = read_pointer[v] + (own_cache ? {3'b0, ~one_half, one_half} : 5'd0);\n"
+    "\n"
+    "      // Slots written behind the read's start, counted per VC ahead of the read order so that the order only\n"
+    "      // selects\n"
+    "      wire [4:0] behind = write_pointer[v] - read_next[v];\n"
+    "\n"
+    "      assign read_both[v] = (behind > 5'd1);\n"
+    "\n"
+    "      // Read the store ahead while the front has room, or while its head can start now. A VC whose cached\n"
+    "      // halves all go at this edge reads the slot after them at the same edge, so that a word that brings\n"
+    "      // a single descriptor, after a read that came before its second slot was written, costs no start.\n"
+    "      assign want[v] = (behind != 5'd0)\n"
+    "                     & (~own_cache | clears[v])\n"
+    "                     & ((front_count[v] != 2'd2) | eligible[v]);\n")
+
+
+def before_store_halves(files):
+    if "read_both" in files["mcr_branch.v"]:
+        before_store_halves_grade(files)
+        return
+    edit(files, "mcr_branch.v", "  wire [3:0]       clears;\n  wire [4:0]       read_next [0:3];\n", "")
+    edit(files, "mcr_branch.v", STORE_READ_MENDED, STORE_READ_BEFORE)
+    for k in range(4):
+        edit(files, "mcr_branch.v", f"{{5{{read_pick[{k}]}}}} & read_next[{k}])", f"{{5{{read_pick[{k}]}}}} & read_pointer[{k}])")
+    if "queue_read_clock_enable" in files["mcr_branch.v"]:
+        edit(files, "mcr_branch.v", "& (~((cache_vc == v) & (|cache_half)) | clears[v])", "& ~((cache_vc == v) & (|cache_half))")
+
+
+# The grade counts the slots behind each VC's read ahead of the read order
+def before_store_halves_grade(files):
+    edit(files, "mcr_branch.v", "  wire [3:0]       clears;\n  wire [4:0]       read_next [0:3];\n  wire [3:0]       read_both;\n", "")
+    edit(files, "mcr_branch.v", GRADE_STORE_READ_MENDED, STORE_READ_BEFORE)
+    edit(files, "mcr_branch.v", "  wire [3:0] read_from;\n", "  wire [4:0] read_from;\n  wire [4:0] read_stored;\n")
+    for k in range(4):
+        edit(files, "mcr_branch.v", f"{{4{{read_pick[{k}]}}}} & read_next[{k}][3:0])", f"{{5{{read_pick[{k}]}}}} & read_pointer[{k}])")
+    edit(files, "mcr_branch.v", "                   | ({5{read_pick[3]}} & read_pointer[3]);\n",
+         "                   | ({5{read_pick[3]}} & read_pointer[3]);\n"
+         "  assign read_stored = (({5{read_pick[0]}} & write_pointer[0])\n"
+         "                     | ({5{read_pick[1]}} & write_pointer[1])\n"
+         "                     | ({5{read_pick[2]}} & write_pointer[2])\n"
+         "                     | ({5{read_pick[3]}} & write_pointer[3])) - read_from;\n")
+    edit(files, "mcr_branch.v", "cache_half <= {read_from[0] | (|(read_pick & read_both)), ~read_from[0]};",
+         "cache_half <= {read_from[0] | (read_stored > 5'd1), ~read_from[0]};")
+
+
 MUTANTS = {
     "none": lambda files: None,
     "4": mutant_4,
@@ -188,6 +274,8 @@ MUTANTS = {
     "lp-19": lp_19,
     "lp-29": lp_29,
     "lp-102": lp_102,
+    "before-credit-edge": before_credit_edge,
+    "before-store-halves": before_store_halves,
 }
 
 
