@@ -23,7 +23,7 @@ Clocks and resets
    * - ``hclk``
      - clock
      - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk``. Only the
-       AHB-Lite port uses it.
+       AHB-Lite port uses it. It may stop between transfers.
    * - ``rst_n``
      - reset
      - Core reset, active low. It may be asserted at any time, without
@@ -147,8 +147,9 @@ it.
 Admission
 ~~~~~~~~~
 
-Each VC has a credit cap (``CAP<v>``, reset value 4). A VC's outstanding
-credits are those sent on ``in_credit`` whose packet has not yet arrived.
+Each VC has a credit cap (``CAP<v>``, reset value 4). A credit is
+outstanding from the edge at which its pulse on ``in_credit`` is sampled
+until its packet's head arrives, so a head sampled at that edge may use it.
 In each cycle the block issues at most one credit, to a VC chosen round-robin
 among those for which all of the following hold:
 
@@ -184,8 +185,8 @@ Each of these sets its bit in ``ERROR`` and counts once in
      - Outcome
    * - ``NO_CREDIT``
      - A head flit on a VC that has no open packet and no outstanding credit.
-     - The flit is dropped. The packet's further flits then count as
-       ``ORPHAN``.
+     - The flit is dropped and raises no other error. The packet's further
+       flits then count as ``ORPHAN``.
    * - ``ORPHAN``
      - A flit without ``in_head`` on a VC that has no open packet.
      - The flit is dropped.
@@ -226,12 +227,14 @@ every other field of that link is zero.
 
 A branch starts a packet only when it holds credits for all of its flits
 (virtual cut-through) and then sends no flit of another packet until its
-tail has left. Idle cycles may occur between the flits of a packet. A branch that holds credits and reads stored packets keeps at least 0.95
-flits a cycle, also while write streams pass through the same banks, so long
-as no other branch reads those banks. Each
-branch keeps one credit counter per VC, from 0 to 63. The block takes
-``len + 1`` credits when it starts a packet. A credit that would raise a
-counter above 63 is lost and sets ``EG_CREDIT_OVERFLOW``.
+tail has left. Idle cycles may occur between the flits of a packet. A branch
+that holds credits and reads stored packets keeps at least 0.95 flits a
+cycle, also while write streams pass through the same banks, so long as no
+other branch reads those banks. Each branch keeps one credit counter per VC,
+from 0 to 63. A downstream port must offer each VC at least eight credits,
+the flits of the longest packet. The block takes ``len + 1`` credits when it
+starts a packet. A credit that would raise a counter above 63 is lost and
+sets ``EG_CREDIT_OVERFLOW``.
 
 The downstream port must send its initial credits no sooner than four
 cycles after it sees ``rst_n`` released, that is at E4 or later in the terms
@@ -276,13 +279,14 @@ reads for as long as the others kept reading.
 
 On the links this gives the following. When no flit has arrived at ingress
 for 24 cycles, a branch leaves at most 28 idle cycles, whatever the other
-branches read, and at most two idle cycles when at most two branches have a
-packet under way or one due with its credits:
+branches read, and at most two idle cycles when, from four cycles before
+the flit that precedes the gap until the gap ends, at most two branches have
+a packet under way or one due with its credits:
 
 * between two flits of a packet whose flits are all written;
 * between two packets of one VC, when no other VC has a packet due on that
-  branch and the credits of the second packet were held before the first
-  one ended.
+  branch and the credits of the second packet were sampled on
+  ``eg<b>_credit`` at least four cycles before the first one's tail.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -361,8 +365,9 @@ transfers get a zero-wait OKAY response. Only 32-bit accesses
 * ERROR is the usual two-cycle response (``ahb_hresp`` high with
   ``ahb_hreadyout`` low, then both high). It is given to an unmapped
   address, a size other than 32 bits, an address not aligned to a word, and
-  a core-side register while the core is in reset. A write that gets ERROR
-  changes nothing.
+  a core-side register while the core is in reset. The first three, and a
+  core-side access while ``STATUS.CORE_RESET`` reads 1, get it with no wait
+  state before it. A write that gets ERROR changes nothing.
 * ``ahb_hrdata`` is zero except in the last cycle of an OKAY read.
 * Writes to read-only registers are ignored with an OKAY response.
 
