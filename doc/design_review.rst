@@ -164,7 +164,9 @@ the function held in each. Four faults were shown (rows 22 to 25).
        220.
      - low
      - None in the design. The interface specification promises at least
-       0.95 flits a cycle to such a reader.
+       0.95 flits a cycle to such a reader over every drain of 384 flits or
+       more. The requirements' one flit a cycle is not met, and the README
+       lists it as a miss.
      - ``write_vs_read`` run, rate checked in each of four rounds
    * - 14
      - Release 1.1 arbiter, first version. The group of a read was decided

@@ -229,12 +229,15 @@ A branch starts a packet only when it holds credits for all of its flits
 (virtual cut-through) and then sends no flit of another packet until its
 tail has left. Idle cycles may occur between the flits of a packet. A branch
 that holds credits and reads stored packets keeps at least 0.95 flits a
-cycle, also while write streams pass through the same banks, so long as no
-other branch reads those banks. Each branch keeps one credit counter per VC,
-from 0 to 63. A downstream port must offer each VC at least eight credits,
-the flits of the longest packet. The block takes ``len + 1`` credits when it
-starts a packet. A credit that would raise a counter above 63 is lost and
-sets ``EG_CREDIT_OVERFLOW``.
+cycle over every drain of 384 flits or more, also while write streams pass
+through the same banks, so long as no other branch reads those banks. Over a
+shorter drain the rate can be lower, because each write that is held in
+front of one of its reads costs it two cycles. This falls short of the one
+flit a cycle that the requirements ask. Each branch keeps one credit counter
+per VC, from 0 to 63. A downstream port must offer each VC at least eight
+credits, the flits of the longest packet. The block takes ``len + 1``
+credits when it starts a packet. A credit that would raise a counter above
+63 is lost and sets ``EG_CREDIT_OVERFLOW``.
 
 The downstream port must send its initial credits no sooner than four
 cycles after it sees ``rst_n`` released, that is at E4 or later in the terms

@@ -351,8 +351,11 @@ in three cycles, for example a read, a new write that loses to it and a
 second write that loses to the held one, must make one read wait, and so
 must a reader whose tail and next head fall in one bank behind a held write.
 The interface specification therefore promises a rate of at least 0.95 flits
-a cycle to a reader behind write streams, far from the half rate that writes
-first would give.
+a cycle to a reader behind write streams over every drain of 384 flits or
+more, far from the half rate that writes first would give. Each held write
+that goes ahead of a read costs the reader two cycles, so over a short drain
+a few of them weigh more (the page Directed cases, section Egress rate,
+gives the figures).
 
 Branch
 ~~~~~~
