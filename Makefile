@@ -34,7 +34,8 @@ include tests/port_cases.mk
 
 .PHONY: all early design-files
 
-all: synth equiv equiv-placed early
+# Release 1.3: synthesis, the equivalence of the synthesized and placed netlists, and the early sign-off
+all: synth-1.3 equiv-1.3 early-1.3
 
 # Constraints and taps before routing: on the placed DEF once the layout gives PLACED_DEF, else on the netlist
 SIGNOFF_CONFIG = signoff/mcr.toml

@@ -430,7 +430,7 @@ def check_timing(arguments, report):
                         differences.append(abs(resolved_value - source_value))
             largest = max(differences + [abs(a - b) for a, b in zip(resolved_worst, source_worst)])
             report.result(largest <= SAME_SESSION_TOLERANCE, f"sdc_source_{mode}_{corner}",
-                          f"mcr_{mode}_{corner}.sdc against constraints/{mode}.sdc in one session, every port's setup and "
+                          f"mcr_{mode}_{corner}.sdc against the {mode} mode's source constraints in one session, every port's setup and "
                           f"hold slack, largest difference {largest:.3f} ps (tolerance {SAME_SESSION_TOLERANCE})")
             for side, value, tolerance in (("setup", resolved_worst[0], setup_tolerance), ("hold", resolved_worst[1], HOLD_TOLERANCE)):
                 key = f"{side}_slack_{mode}_{name}_ns"
