@@ -31,6 +31,7 @@ include lp/gate_bound.mk
 include lp/cases.mk
 include scripts/power_census.mk
 include tests/port_cases.mk
+include tests/one_bank.mk
 
 .PHONY: all early design-files
 
@@ -55,7 +56,7 @@ design-files:
 
 # Continuous integration
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function bench-units flow-ci-1.3 ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant ci-lp cases-lp port-cases port-cases-before egress-rate egress-rate-full
+CI_STEPS = ci-function bench-units flow-ci-1.3 ci-eco ci-1200 ci-48k reserve-bound-48k width-check-48k width-check-48k-fails counter-case counter-case-mutant ci-lp cases-lp port-cases port-cases-before egress-rate egress-rate-full one-bank one-bank-fails
 SIGNOFF_CI_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function
