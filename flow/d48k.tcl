@@ -16,6 +16,10 @@ set bank_count 12
 set core_width 287.712
 set core_height 190.35
 
+# Release 3.0's pins, layer, place and size, from its committed abstract, so that the tile takes a later layout of
+# the derivative in its place without routing its links again. A new layout writes the same LEF back.
+set pin_template [file join $repo_dir d48k views mcr.lef]
+
 # Timing repair must leave the scan_en tree as stitched (flow/README.rst)
 set scan_enable_hold 1
 
