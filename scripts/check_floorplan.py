@@ -561,7 +561,7 @@ def alter(kind, source, target):
         text, count = re.subn(r"(%s \+ FIXED \( -?\d+ -?\d+ \) )FN ;" % BANK, r"\1N ;", text, count=1)
     elif kind == "move_ingress_pin":
         die = re.search(r"^DIEAREA \( -?\d+ -?\d+ \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
-        pattern = r"(- in_valid \+ NET .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) )\w+"
+        pattern = r"(- in_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )\w+"
         text, count = re.subn(pattern, lambda match: "%s%s %s%sW" % (match.group(1), die.group(1), match.group(3),
                                                                       match.group(4)), text, count=1, flags=re.S)
     else:
