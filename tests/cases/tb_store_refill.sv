@@ -197,9 +197,14 @@ module tb_store_refill;
 
   int cycle;
   bit finished;
+  int refill_checked;
+  int refill_misses;
 
   function automatic void finish_run();
     finished = 1;
+    $display("CASE front refill checked %0d starts, %0d misses", refill_checked, refill_misses);
+    if (refill_checked == 0)
+      u_reference.fail("front refill: no start met a whole word at the read pointer");
     if (u_reference.errors == 0)
       $display("BENCH PASS");
     else
@@ -296,11 +301,55 @@ module tb_store_refill;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Front refill
+
+  // The cycle's state is sampled at a falling edge and front_count is checked at the next one, after the
+  // rising edge that acts on it. A VC counts when its front holds one descriptor and starts a packet, or
+  // holds none, while the cache holds both halves of the word at its read pointer. The front must then
+  // take both. The store read can go out at the edge where the cached descriptors are taken, so a front
+  // that takes one of the two does not always cost a cycle at the ports.
+
+  for (genvar b = 0; b < 8; b++) begin : refill_branch
+    for (genvar v = 0; v < 4; v++) begin : refill_vc
+      bit       due;
+      bit       started;
+      bit [1:0] count_before;
+      bit [2:0] word_before;
+
+      wire [1:0] count = dut.branch_slice[b].u_branch.front_count[v];
+      wire [4:0] pointer = dut.branch_slice[b].u_branch.read_pointer[v];
+      wire       start = dut.branch_slice[b].u_branch.pick[v];
+      wire       whole_word = dut.branch_slice[b].u_branch.cache_vc == v
+                            && dut.branch_slice[b].u_branch.cache_word == pointer[3:1]
+                            && pointer[0] == 1'b0
+                            && dut.branch_slice[b].u_branch.cache_half == 2'b11;
+
+      always @(negedge clk) begin
+        if (due) begin
+          refill_checked++;
+          if (count !== 2'd2) begin
+            refill_misses++;
+            u_reference.fail($sformatf("front refill: branch %0d VC %0d held %0d%s with both halves of word %0d cached, then %0d",
+                                       b, v, count_before, started ? " and started" : "", word_before, count));
+          end
+        end
+        due = whole_word === 1'b1
+           && (count === 2'd0 || (count === 2'd1 && start === 1'b1));
+        started = start === 1'b1;
+        count_before = count;
+        word_before = pointer[3:1];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Case
 
   initial begin
     finished = 0;
     cycle = 0;
+    refill_checked = 0;
+    refill_misses = 0;
     round_on = 0;
     $display("RUN case=store_refill clk %0.3f ns", period_ns);
 
