@@ -98,6 +98,7 @@ signoff-48k: d48k-src eco-src
 	@$(D48K_MAKE) gds
 	@failed=""; \
 	signoff run $(D48K_CONFIG) $(SIGNOFF_FLAGS) --out $(D48K_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(call signoff_not_passed,$(D48K_SIGNOFF_OUT)) && ! echo "$$failed" | grep -q sign-off && failed="$$failed sign-off-not-PASS"; \
 	$(call d48k_own_checks,failed); \
 	if [ -n "$$failed" ]; then echo "signoff-48k: failed:$$failed"; exit 1; fi; \
 	echo "signoff-48k: the sign-off command and every own check passed"

@@ -380,6 +380,9 @@ feeds-check-fails: $(FEEDS_DEF)
 # has its own name there (mcr-1.0, mcr-1.1, mcr for release 1.2, mcr-1200 for the grade), so each is held to the
 # figures recorded at its own release.
 SIGNOFF_FLAGS ?=
+# $(call signoff_not_passed,OUT) is a shell test that is true unless the sign-off report in OUT gives SIGNOFF PASS.
+# The command exits 0 on SIGNOFF OPEN too, which signs nothing off.
+signoff_not_passed = ! python3 -c 'import json, sys; sys.exit(json.load(open("$(1)/report.json"))["verdict"] != "PASS")' 2> /dev/null
 SIGNOFF_OUT = build/signoff/mcr_1.0
 SIGNOFF_OWN_CHECKS = layout-views handoff-figures flow-check "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" \
   "reset-x RESET_NETLISTS='$(SYNTH_NETLIST) $(FINAL_NETLIST)'" idle-power

@@ -190,6 +190,7 @@ signoff-1200: eco-src
 	@$(GRADE_MAKE) gds
 	@failed=""; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) $(GRADE_SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(call signoff_not_passed,$(GRADE_SIGNOFF_OUT)) && ! echo "$$failed" | grep -q sign-off && failed="$$failed sign-off-not-PASS"; \
 	$(call grade_own_checks,failed); \
 	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1200: the sign-off command and every own check passed"

@@ -104,6 +104,7 @@ signoff-lp: lp-src eco-src
 	@$(LP_MAKE) gds
 	@failed=""; \
 	signoff run $(LP_CONFIG) $(SIGNOFF_FLAGS) --out $(LP_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(call signoff_not_passed,$(LP_SIGNOFF_OUT)) && ! echo "$$failed" | grep -q sign-off && failed="$$failed sign-off-not-PASS"; \
 	$(call lp_own_checks,failed); \
 	if [ -n "$$failed" ]; then echo "signoff-lp: failed:$$failed"; exit 1; fi; \
 	echo "signoff-lp: the sign-off command and every own check passed"

@@ -125,6 +125,7 @@ signoff-1.3: eco-src
 	@$(R13_MAKE) $(R13_VIEW_OVERRIDES) $(addprefix $(R13_FLOW_DIR)/views/,mcr.lef mcr_slow.lib mcr_fast.lib)
 	@failed=""; \
 	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS) --out $(R13_SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	$(call signoff_not_passed,$(R13_SIGNOFF_OUT)) && ! echo "$$failed" | grep -q sign-off && failed="$$failed sign-off-not-PASS"; \
 	$(call r13_own_checks,failed); \
 	if [ -n "$$failed" ]; then echo "signoff-1.3: failed:$$failed"; exit 1; fi; \
 	echo "signoff-1.3: the sign-off command and every own check passed"
