@@ -29,6 +29,9 @@ set scan_enable_hold 1
 set route_hold_margin 14
 set eco_hold_margin 12
 set eco_function_hold 1
+# Setup on the routed database. Run 44's detailed route took a branch-to-arbiter request path from +33.2 ps at global
+# route to +26.9 ps, 19 ps under sign-off's figure for it, which the view check holds to 2% of the period.
+set eco_setup_margin 35
 set route_repair_after_hold 1
 
 # Clock tree

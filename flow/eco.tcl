@@ -39,6 +39,12 @@ foreach inst [[block] getInsts] {
 global_route -start_incremental
 set_dont_touch [clock_tree_cells]
 hold_scan_enable_tree 1
+# With eco_setup_margin (the derivative), setup is repaired first on the routed wires: the detailed router can take
+# back what the repair on the global routes gave a long path, and the hold repair that follows keeps its fixes.
+if {$eco_function_hold && [info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$setup_repair_options
+    report_corner_summary eco "functional mode, after its setup repair"
+}
 if {$eco_function_hold} {
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
     report_corner_summary eco "functional mode, after its hold repair"
