@@ -40,3 +40,7 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 39,"52,268 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-lp, --record)",47.4,0.0,12.4,0,0,23768,"low-power version mcr-lp, first full pass: leaf clock gates at the 26 macro clock pins and a quiet write bus (lp/rtl.patch), release 1.2's outline and pins; power 91.3 mW against 141.9 (goal 115), census before and after (runs/run39.rst)"
 40,"52,418 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-lp, --record; own checks rerun after a target fault)",49.6,0.0,13.0,0,0,23816,"mcr-lp at 0b2bb24, its RTL freeze: the queue read gate narrowed to VCs that may be read (170,713 openings for 146,992 reads in the bench's stall run, against 258,857); power 91.3 mW, clk insertion and skew 291.5 and 52.8 ps at SS (runs/run40.rst, runs/rtl_freeze_lp.rst)"
 41,"52,418 cells, 8,635 registers","sign-off, both modes, and every own check from a fresh clone with an empty build folder and HOME (SIGNOFF PASS mcr-lp, record judged against run 40)",49.6,0.0,13.0,0,0,23816,"mcr-lp at d667698: make signoff-lp rebuilt run 40's final DEF byte for byte and passed every own check in 21.8 minutes (runs/run40.rst)"
+42,"52,618 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr, --record)",38.5,0.0,12.7,0,0,23831,"release 1.3: release 1.2's function with the port mends (163c8a3) as a new layout in release 1.2's outline and with its pins (r13/r13.mk, flow/r13.tcl); LEF identical to release 1.2's (runs/run42.rst)"
+43,"56,094 cells, 8,644 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-1200, --record)",30.5,0.0,12.0,0,0,24393,"release 2.1: the grade with the port mends and the store read counted ahead of the read order (5269b56), laid out again; its worst class is now the store read, +24.1 ps in the routed census (runs/run42.rst)"
+44,"58,104 cells, 9,135 registers","sign-off, both modes, and every own check (SIGNOFF OPEN mcr-48k with four items of the locked bench's write_vs_read pending, --record)",48.3,0.0,13.2,0,0,27665,"release 3.1: the derivative with the port mends, laid out a third time with release 3.0's pins (de9a0f3) and setup repair on the routed database (cf52003); LEF identical to release 3.0's; the locked bench's one-bank rounds no longer see an idle cycle at 12 banks, pending, with tests/cases/tb_one_bank.sv in their place (runs/run42.rst)"
+45,"53,216 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-lp, --record)",42.0,0.0,10.9,0,0,23856,"mcr-lp with the port mends and its read-gate cover widened to the new store read (163c8a3); power 91.3 mW (runs/run42.rst)"

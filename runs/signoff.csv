@@ -6,19 +6,19 @@ mcr,bench_fanout4_single_flits_per_kcycle,1000
 mcr,bench_idle_end_ns,1122
 mcr,bench_idle_start_ns,181
 mcr,bench_unloaded_head_latency_cycles,7
-mcr,cell_area_um2,9092.89
+mcr,cell_area_um2,8969.3
 mcr,core_area_um2,47013.4
 mcr,die_area_um2,48945.7
-mcr,excepted_endpoints,9679
-mcr,exceptions,11
-mcr,hold_slack_ns,0.010428
+mcr,excepted_endpoints,10129
+mcr,exceptions,13
+mcr,hold_slack_ns,0.012686
 mcr,max_delays_ns,3.132
 mcr,period_ns,0.941
-mcr,power_mw,141.865
-mcr,setup_slack_ns,0.036369
-mcr,synth_cells,52054
-mcr,timed_endpoints,42541
-mcr,wire_length_um,904745
+mcr,power_mw,140.55
+mcr,setup_slack_ns,0.038522
+mcr,synth_cells,52618
+mcr,timed_endpoints,42539
+mcr,wire_length_um,845515
 mcr-1.0,bench_busy_end_ns,5827
 mcr-1.0,bench_busy_start_ns,2063
 mcr-1.0,bench_fanout4_flits_per_kcycle,1000
@@ -66,19 +66,19 @@ mcr-1200,bench_fanout4_single_flits_per_kcycle,1000
 mcr-1200,bench_idle_end_ns,995
 mcr-1200,bench_idle_start_ns,162
 mcr-1200,bench_unloaded_head_latency_cycles,7
-mcr-1200,cell_area_um2,9465.03
+mcr-1200,cell_area_um2,9531.49
 mcr-1200,core_area_um2,47013.4
 mcr-1200,die_area_um2,48945.7
 mcr-1200,excepted_endpoints,10218
 mcr-1200,exceptions,13
-mcr-1200,hold_slack_ns,0.011934
+mcr-1200,hold_slack_ns,0.012048
 mcr-1200,max_delays_ns,2.916
 mcr-1200,period_ns,0.833
-mcr-1200,power_mw,152.769
-mcr-1200,setup_slack_ns,0.044477
-mcr-1200,synth_cells,55101
+mcr-1200,power_mw,152.187
+mcr-1200,setup_slack_ns,0.030506
+mcr-1200,synth_cells,56094
 mcr-1200,timed_endpoints,42576
-mcr-1200,wire_length_um,855187
+mcr-1200,wire_length_um,863034
 mcr-48k,bench_busy_end_ns,5827
 mcr-48k,bench_busy_start_ns,2063
 mcr-48k,bench_fanout4_flits_per_kcycle,1000
@@ -86,19 +86,19 @@ mcr-48k,bench_fanout4_single_flits_per_kcycle,1000
 mcr-48k,bench_idle_end_ns,1122
 mcr-48k,bench_idle_start_ns,181
 mcr-48k,bench_unloaded_head_latency_cycles,7
-mcr-48k,cell_area_um2,9806.25
+mcr-48k,cell_area_um2,9993.64
 mcr-48k,core_area_um2,54766
 mcr-48k,die_area_um2,56849.9
 mcr-48k,excepted_endpoints,10623
 mcr-48k,exceptions,13
-mcr-48k,hold_slack_ns,0.013414
+mcr-48k,hold_slack_ns,0.013164
 mcr-48k,max_delays_ns,3.132
 mcr-48k,period_ns,0.941
-mcr-48k,power_mw,152.447
-mcr-48k,setup_slack_ns,0.051986
-mcr-48k,synth_cells,57191
+mcr-48k,power_mw,153.299
+mcr-48k,setup_slack_ns,0.048315
+mcr-48k,synth_cells,58104
 mcr-48k,timed_endpoints,45160
-mcr-48k,wire_length_um,995930
+mcr-48k,wire_length_um,1.00007e+06
 mcr-lp,bench_busy_end_ns,5827
 mcr-lp,bench_busy_start_ns,2063
 mcr-lp,bench_fanout4_flits_per_kcycle,1000
@@ -106,16 +106,16 @@ mcr-lp,bench_fanout4_single_flits_per_kcycle,1000
 mcr-lp,bench_idle_end_ns,1122
 mcr-lp,bench_idle_start_ns,181
 mcr-lp,bench_unloaded_head_latency_cycles,7
-mcr-lp,cell_area_um2,8953.49
+mcr-lp,cell_area_um2,8994.29
 mcr-lp,core_area_um2,47013.4
 mcr-lp,die_area_um2,48945.7
 mcr-lp,excepted_endpoints,10131
 mcr-lp,exceptions,13
-mcr-lp,hold_slack_ns,0.012982
+mcr-lp,hold_slack_ns,0.010868
 mcr-lp,max_delays_ns,3.132
 mcr-lp,period_ns,0.941
-mcr-lp,power_mw,91.3185
-mcr-lp,setup_slack_ns,0.049605
-mcr-lp,synth_cells,52400
+mcr-lp,power_mw,91.2866
+mcr-lp,setup_slack_ns,0.042015
+mcr-lp,synth_cells,53216
 mcr-lp,timed_endpoints,42592
-mcr-lp,wire_length_um,853623
+mcr-lp,wire_length_um,855835
