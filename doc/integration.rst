@@ -10,7 +10,71 @@ row says otherwise, and the release run of release 1.0 (commit 21c1849)
 repeated every one of them on the same layout. Releases 1.1 and 1.2 change
 them only as their sections list, the 1.2 GHz grade (release 2.0) as its
 section lists, and the 48 KB derivative (release 3.0) as its section lists
-from its run 37.
+from its run 37. Releases 1.3, 2.1 and 3.1 change each of the last three as
+the next section lists.
+
+Releases 1.3, 2.1 and 3.1, the port mends
+-----------------------------------------
+
+Each product was laid out again after two mends at the ports (release notes, Releases 1.3, 2.1 and 3.1). Release
+1.3 takes the place of release 1.2, release 2.1 that of the grade and release 3.1 that of the derivative, with the
+same outline, pins, ports, registers, clocks and constraints. An upstream that keeps to the credit protocol sees
+no change at the ports: only a head sent without a credit, at the edge after the one that took its VC's last
+credit, is now dropped as ``NO_CREDIT``, as the interface specification (Admission) has it. The figures are from the
+sign-off and own checks of runs 42, 43 and 44 (`Runs 42 to 45 <../runs/run42.rst>`__), each against the release it
+replaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 (1.2)
+     - Release 2.1 (2.0)
+     - Release 3.1 (3.0)
+   * - Outline, pins and LEF
+     - the LEF is identical to release 1.2's (``make views-diff-1.3``)
+     - the LEF is identical to release 1.2's (``make views-diff-1200``)
+     - the LEF is identical to release 3.0's
+   * - ``clk`` insertion, mean / latest, slow
+     - 260.8 / 289.6 ps (267.5 / 293.0)
+     - 264.3 / 298.4 ps (280.8 / 305.6)
+     - 288.2 / 317.1 ps (284.4 / 314.7)
+   * - ``clk`` insertion, mean / latest, fast
+     - 173.9 / 192.0 ps (178.0 / 195.7)
+     - 175.8 / 192.2 ps (184.4 / 203.3)
+     - 189.8 / 217.3 ps (188.1 / 216.0)
+   * - ``clk`` skew, slow / fast
+     - 44.3 / 35.0 ps (34.7 / 37.1)
+     - 45.3 / 25.3 ps (37.5 / 35.0)
+     - 44.0 / 44.8 ps (46.7 / 50.1)
+   * - ``hclk`` insertion, mean, slow / fast
+     - 123.5 / 71.9 ps (129.5 / 75.7)
+     - 128.9 / 75.4 ps (153.3 / 94.2)
+     - 127.9 / 74.5 ps (126.7 / 73.7)
+   * - Setup slack, SS / hold slack, FF (10 ps kept for the tile)
+     - +38.5 / +12.7 ps (+36.4 / +10.4)
+     - +30.5 / +12.0 ps (+44.5 / +11.9)
+     - +48.3 / +13.2 ps (+52.0 / +13.4)
+   * - Liberty models, median change of 10,540 tables, slow / fast
+     - 1.14 / 1.04 ps against release 1.2's
+     - 5.91 / 3.49 ps against release 2.0's
+     - 1.02 / 0.55 ps against release 3.0's
+   * - Power on the busy window (TT) / IR drop VDD, VSS
+     - 140.6 mW / 1.45%, 2.05%
+     - 152.2 mW / 1.69%, 2.27%
+     - 153.3 mW / 1.63%, 1.79%
+   * - Committed views
+     - ``r13/views/``
+     - ``grade/views/``
+     - ``d48k/views/``
+
+Mean is the average arrival at the registers that sign-off uses for the port budgets, and latest and skew come from
+our own figures script, as in the sections below. The tile balances its trees to these figures. The
+Liberty models were compared with ``scripts/liberty_diff.py`` at 20 ps and 5.76 fF, as for the earlier releases.
+Release 1.3's views come from ``make views-1.3`` into ``build/r13/flow/views``, with the names and sessions of
+release 1.2's views, and the sign-off compares the built LEF and Liberty models with those committed in
+``r13/views/``.
+
 
 Release 3.0, the 48 KB derivative
 ---------------------------------

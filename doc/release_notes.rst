@@ -1,14 +1,155 @@
 Release notes
 =============
 
-Polokwane-MCR was released three times at 1.0625 GHz. Release 1.0 is the
-first implementation, and releases 1.1 and 1.2 are each an ECO on the routed
-database of the release before them. Release 2.0 is the 1.2 GHz grade, a new
-implementation of release 1.2's function in the same outline and with the
-same pins. Release 3.0 is the 48 KB derivative, release 1.2's function with
-12 banks at 1.0625 GHz, a new implementation in its own outline. Every figure below names the run that made it, and the run
-records hold the full reports. The present targets and figures are on the
-`front page <../README.md>`__ of the repository.
+Polokwane-MCR was released three times at 1.0625 GHz before the port mends. Release 1.0 is the first
+implementation, and releases 1.1 and 1.2 are each an ECO on the routed database of the release before them. Release
+2.0 is the 1.2 GHz grade, a new implementation of release 1.2's function in the same outline and with the same pins.
+Release 3.0 is the 48 KB derivative, release 1.2's function with 12 banks at 1.0625 GHz, a new implementation in its
+own outline. Releases 1.3, 2.1 and 3.1 take two port mends into each of these three products, each as a new layout.
+Every figure below names the run that made it, and the run records hold the full reports. The present targets and
+figures are on the `front page <../README.md>`__ of the repository.
+
+Releases 1.3, 2.1 and 3.1 (the port mends)
+------------------------------------------
+
+Two defects at the ports were found in release 1.2's RTL and in the grade's, and so in every product:
+
+- A head flit with no credit was taken when it arrived at the edge that registered its VC's next credit. Admission
+  counted the credit as outstanding from the edge that loads the ``in_credit`` register, one edge before the
+  upstream samples it, so the head was taken instead of dropped as ``NO_CREDIT``, and the upstream was then given
+  one credit more than the block counted. The ingress now sees the count less the credit being driven (commit
+  163c8a3, design specification, Admission).
+- A lone branch draining one VC lost a cycle in every round after the first. A store read that came before its
+  word's second slot was written brought one descriptor, and the next read waited until it had been taken. A VC
+  whose cached descriptors all go at an edge now reads the slot after them at that edge (commit 163c8a3, design
+  specification, Branch). In the grade the slots behind each VC's read are counted ahead of the read order (commit
+  5269b56), which kept its new worst path, the store read, at +30.5 ps at sign-off.
+
+``make port-cases`` runs a directed case for each (``tests/cases/tb_credit_edge.sv``, ``tb_lone_drain.sv``) on all
+four products, and ``make port-cases-before`` sees each fail on copies with its mend taken out. No port, register
+or outline changed. The interface specification now says from which edge a credit is outstanding and gives five
+more rules that a testbench needed (commit b3505bd), and the span of its egress rate (commit 9deca10).
+
+Each product was laid out anew from its mended RTL, as releases 2.0 and 3.0 were. A functional ECO on release 1.2's
+database, itself two ECOs deep, would have had to patch the admission and all eight branches. Release 1.3 has a make
+include of its own (``r13/r13.mk``) and takes the grade's and the derivative's flow settings and release 1.2's
+abstract as pin template (``flow/r13.tcl``), and its LEF is identical to release 1.2's. The grade's LEF is identical
+to release 1.2's as before. The ECO stages of releases 1.1 and 1.2 stay in ``eco/`` and ``eco2/`` and run only at
+commit 403f519 (README, Using the repository).
+
+The derivative's first layout after the mends placed its pins by its own rules again, and 1,112 of the 1,458 pins
+in its LEF moved within their groups, so a tile built for release 3.0 would have had to route its links again. Its
+floorplan now takes release 3.0's committed abstract as pin template (commit de9a0f3). Detailed routing then took a
+request path from a branch to a bank's arbiter from +33.2 ps to +26.9 ps, where sign-off gave it +45.6 ps, and the
+view check, which holds our timer's worst slack to within 2% of the period of sign-off's, failed by 0.3 ps. The ECO
+on the derivative's routed database now repairs setup to 35 ps before it repairs hold (commit cf52003).
+
+Mutant 1200-3 of the grade's draw, a front that takes one descriptor where it should take two, no longer costs a
+start, because the store read now goes out at the edge where the cached descriptors are taken, and
+``tb_store_refill`` missed it at the ports. The mutant still delays a packet by a cycle in the locked bench's
+``stall`` run, beside the unmutated grade. The case now also checks inside every branch that such a front holds two
+descriptors after the edge, and catches 1200-3 again (commit 2458d6c).
+
+The derivative's sign-off ends ``SIGNOFF OPEN``. The locked bench's ``write_vs_read`` run has rounds of three to
+eight readers whose heads it places one cell in ten, which is one bank only at 10 banks. At 12 banks the heads
+fall in six banks and the readers never contend, and the rounds' check that they met passed at release 3.0 only on
+the idle cycles of the store-read defect: the same run on a copy without that mend passes. The bench is locked, so
+that run and the coverage, mutant draw and gate-level runs that need it stand on the pending list
+(``signoff/pending``). The locked bench misstates the requirement there, since it demands an idle cycle that the
+requirements rule out. ``tests/cases/tb_one_bank.sv`` (``make one-bank``) runs the same rounds with the heads
+placed for the bank count, checks from the RTL that they sit in one bank, and holds the 28-cycle bound on every
+product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 25)
+     - Release 1.3 (run 42)
+     - Release 2.0 (run 33)
+     - Release 2.1 (run 43)
+     - Release 3.0 (run 37)
+     - Release 3.1 (run 44)
+   * - Sign-off
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - OPEN, four items of ``write_vs_read``
+   * - Setup slack, SS / hold slack, FF
+     - +36.4 / +10.4 ps
+     - +38.5 / +12.7 ps
+     - +44.5 / +11.9 ps
+     - +30.5 / +12.0 ps
+     - +52.0 / +13.4 ps
+     - +48.3 / +13.2 ps
+   * - clk insertion / skew, SS
+     - 293.0 / 34.7 ps
+     - 289.6 / 44.3 ps
+     - 305.6 / 37.5 ps
+     - 298.4 / 45.3 ps
+     - 314.7 / 46.7 ps
+     - 317.1 / 44.0 ps
+   * - clk insertion / skew, FF
+     - 195.7 / 37.1 ps
+     - 192.0 / 35.0 ps
+     - 203.3 / 35.0 ps
+     - 192.2 / 25.3 ps
+     - 216.0 / 50.1 ps
+     - 217.3 / 44.8 ps
+   * - Hold buffers / SLVT cells
+     - 3.88% / 7.11%
+     - 3.33% / 4.27%
+     - 5.26% / 4.79%
+     - 4.99% / 3.79%
+     - 3.38% / 3.67%
+     - 4.30% / 3.93%
+   * - Power on the busy window
+     - 141.9 mW
+     - 140.6 mW
+     - 152.8 mW
+     - 152.2 mW
+     - 152.4 mW
+     - 153.3 mW
+   * - IR drop VDD / VSS
+     - 1.48% / 2.04%
+     - 1.45% / 2.05%
+     - 1.87% / 2.27%
+     - 1.69% / 2.27%
+     - 1.63% / 1.79%
+     - 1.63% / 1.79%
+   * - Routed standard cells
+     - 65,588
+     - 64,196
+     - 68,907
+     - 69,718
+     - 70,317
+     - 72,404
+   * - Mutants caught, all / control
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+     - 26 of 30 / 18 of 20
+     - 26 of 30 / 18 of 20
+     - 28 of 30 / 17 of 20
+     - not measured
+
+Open in releases 1.3, 2.1 and 3.1:
+
+- The requirements ask one flit per branch per cycle out, given credits, and no product meets it. A branch that
+  reads stored packets while a write stream passes through its banks loses two cycles for each held write that goes
+  ahead of one of its reads: 384 flits took up to 386 cycles on every product, 48 one-flit packets up to 54 cycles
+  (0.889) on releases 1.3 and 2.1 and 52 (0.923) on release 3.1, and 64 up to 70 (0.914) and 68 (0.941)
+  (`egress rate <../runs/egress_rate.rst>`__). The interface specification promises 0.95 flits a cycle over drains
+  of 384 flits or more. A reader with nothing written keeps one flit a cycle.
+- Release 3.1: four items of the locked bench stand on the pending list, as above, so its coverage and mutant draw
+  were not measured. Release 3.0's figures for them (100% and 97.6%, 28 and 17) were made with the defect in the RTL.
+- Release 2.1's setup slack fell from +44.5 to +30.5 ps. Its worst paths now run through the store read, from the
+  cached halves through the read order to the descriptor store's address (`Runs 42 to 45 <../runs/run42.rst>`__).
+- clk's skew is 44.3 ps at the slow corner on release 1.3 and 44.8 ps at the fast corner on release 3.1, within 80 ps.
+- None of the three was signed off again from a fresh clone, as releases 1.2 to 3.0 were by their release runs.
+- The SRAM paths, macro power and IR drop are estimates, as before, and DRC ran on the windows that the sign-off
+  command draws.
 
 The low-power version, in progress
 ----------------------------------
@@ -18,11 +159,13 @@ pin and a quiet write bus (specification, The low-power version). It is a new im
 ``mcr-lp`` against its own locked limits, whose one new goal is ``power_mw`` at most 115 mW on the workload's busy
 window. It is not a release yet, and ``make signoff`` does not include it; ``make signoff-lp`` signs it off alone.
 
-Its RTL is frozen as of commit 0b2bb24 (`RTL freeze of the low-power version <../runs/rtl_freeze_lp.rst>`__). Its
-figures are those of run 40 at that commit (`Run 40 <../runs/run40.rst>`__), recorded under ``mcr-lp`` in
-``runs/signoff.csv``: ``SIGNOFF PASS mcr-lp`` with every own check, 91.3 mW against release 1.2's 141.9 mW,
-setup +49.6 ps at the slow corner, hold +13.0 ps at the fast corner, clk insertion and skew 291.5 and 52.8 ps at the
-slow corner, IR drop 1.07% and 1.14%, hold buffers 3.51% and SLVT cells 3.33%.
+Its RTL was frozen as of commit 0b2bb24 (`RTL freeze of the low-power version <../runs/rtl_freeze_lp.rst>`__), and
+commit 163c8a3 took the port mends into it, with the queue read gate's cover widened to the store read that now goes
+out at the edge where a VC's cached descriptors are taken. Its figures are those of run 45 on that RTL (`Runs 42 to
+45 <../runs/run42.rst>`__), recorded under ``mcr-lp`` in ``runs/signoff.csv``: ``SIGNOFF PASS mcr-lp`` with every
+own check, 91.3 mW against release 1.3's 140.6 mW, setup +42.0 ps at the slow corner, hold +10.9 ps at the fast
+corner, clk insertion and skew 299.8 and 43.3 ps at the slow corner, IR drop 0.96% and 1.23%, hold buffers 2.98%
+and SLVT cells 5.82%. The port cases, the egress rate and the one-bank case run on it as on the releases.
 
 History:
 
@@ -39,12 +182,15 @@ History:
 - CI now also runs the version's design and bench checks, its bench with the gating assertion, its early sign-off
   and its directed cases. A fresh clone with an empty HOME passed all 15 steps in 22 minutes 40 seconds, against
   about 16 minutes before; nothing was moved out of CI.
+- Run 45 laid it out again after the port mends: the same power, 7.6 ps less setup slack and 2.1 ps less hold slack
+  at the fast corner than run 40.
 
-Closed: the power goal, every target of release 1.2 on its own layout, the gating assertion in every run of the
+Closed: the power goal, every target of release 1.3 on its own layout but the egress rate, the gating assertion in every run of the
 bench with its failing case, and design review rows 22 to 25.
 
 Open:
 
+- The per-branch egress rate falls short of one flit a cycle, as in the releases (Releases 1.3, 2.1 and 3.1).
 - The hand-off views of ``mcr-lp`` were not built, so its LEF has not been compared with release 1.2's. Every
   signal pin was placed from release 1.2's abstract, and the floorplan check passed on the final DEF.
 - The gating assertion binds into the design, which the sign-off's design check refuses, so it runs in our own bench
