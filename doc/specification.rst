@@ -634,12 +634,15 @@ open in every cycle in which its pin can act changes nothing the block does.
      - ``branch_slice[n].u_queue_ram.u_read_gate``
      - ``|may_read``
      - A read is asked for a VC only while the store holds words of it, the last word read holds none of its
-       halves, and its front has room or its head can start, which takes at least one credit.
+       halves or gives them all up at this edge, and its front has room or its head can start, which takes at
+       least one credit.
 
 ``holds_words[v]`` is ``write_pointer[v] != read_pointer[v]``, and ``may_read[v]`` is ``holds_words[v]``, with no
-half of the last word read left for ``v`` and ``front_count[v] != 2`` or a nonzero ``credit[v]``. A first read cover,
+half of the last word read left for ``v`` or ``clears[v]`` (the branch's register-only term for halves that all go at
+this edge, Branch above), and ``front_count[v] != 2`` or a nonzero ``credit[v]``. A first read cover,
 ``|holds_words`` alone, stayed open while a VC waited for credits (258,857 openings for 146,992 reads in the bench's
-``stall`` run) and was narrowed before the RTL freeze (170,713). The queue gates take covers from registers because
+``stall`` run) and was narrowed before the RTL freeze (170,713). With the port mends the ``stall`` run reads more
+often and the gate opened 186,999 times for 160,532 reads (run 45). The queue gates take covers from registers because
 the exact enables come late: the read enable follows the VC arbiter and its credit compare, the branch's longest
 logic, and the write enable follows the start pick. A leaf gate's clock arrives about 76 ps before its macro's and
 its setup is about 71 ps against the macro's 50 ps, so the exact enables would lose about 93 ps there. They stay on
