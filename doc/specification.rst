@@ -642,7 +642,7 @@ half of the last word read left for ``v`` or ``clears[v]`` (the branch's registe
 this edge, Branch above), and ``front_count[v] != 2`` or a nonzero ``credit[v]``. A first read cover,
 ``|holds_words`` alone, stayed open while a VC waited for credits (258,857 openings for 146,992 reads in the bench's
 ``stall`` run) and was narrowed before the RTL freeze (170,713). With the port mends the ``stall`` run reads more
-often and the gate opened 186,999 times for 160,532 reads (run 45). The queue gates take covers from registers because
+often and the gate opened 186,999 times for 160,532 reads (``make gate-bound-lp`` on run 45's RTL). The queue gates take covers from registers because
 the exact enables come late: the read enable follows the VC arbiter and its credit compare, the branch's longest
 logic, and the write enable follows the start pick. A leaf gate's clock arrives about 76 ps before its macro's and
 its setup is about 71 ps against the macro's 50 ps, so the exact enables would lose about 93 ps there. They stay on
