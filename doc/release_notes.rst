@@ -134,6 +134,11 @@ product.
      - 28 of 30 / 17 of 20
      - not measured
 
+CI now builds release 1.3's layout through detailed placement in place of release 1.0's, and adds the port cases
+and their failing copies, both egress-rate targets and the one-bank case with its failing runs, 19 steps in all. A
+fresh clone of commit cf52003 with an empty HOME passed all 19 in 30 minutes 31 seconds, against 22 minutes 40
+seconds for the 15 steps before.
+
 Open in releases 1.3, 2.1 and 3.1:
 
 - The requirements ask one flit per branch per cycle out, given credits, and no product meets it. A branch that
