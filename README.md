@@ -26,20 +26,20 @@ state is in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 1.3's figures were made by run 42, release 2.1's by run 43 and release
-3.1's by run 44, each a `make signoff-*` with `SIGNOFF_FLAGS=--record` on the
-final layout of its product ([Runs 42 to 45](runs/run42.rst)). Runs 42 and
-43 read the RTL, constraints and layout scripts of commit 5269b56, which
-later commits left unchanged for those two products, and run 44 those of
-commit cf52003. Release 1.3 and 2.1 passed the sign-off
-command and every own check. Release 3.1 passed every own check, and the
-sign-off command gave `SIGNOFF OPEN`: four items of the locked bench's
-`write_vs_read` run (the run itself, and the coverage, mutant draw and
-gate-level runs that need it) stand on the pending list, because that run's
-rounds put its readers in one bank only at 10 banks, and a directed case of
-ours stands in (release notes, Releases 1.3, 2.1 and 3.1). The per-branch egress rate is a
-miss on every product, measured in the [egress rate](runs/egress_rate.rst)
-run.
+Release 1.3's figures were made by run 42, release 2.1's by run 43 and
+release 3.1's by run 44, each a `make signoff-*` with
+`SIGNOFF_FLAGS=--record` on the final layout of its product ([Runs 42 to
+45](runs/run42.rst)). Runs 42 and 43 read the RTL, constraints and layout
+scripts of commit 5269b56, which later commits left unchanged for those two
+products, and run 44 those of commit cf52003. Release 1.3 and 2.1 passed the
+sign-off command and every own check. Release 3.1 passed every own check,
+and the sign-off command gave `SIGNOFF OPEN`: four items of the locked
+bench's `write_vs_read` run (the run itself, and the coverage, mutant draw
+and gate-level runs that need it) stand on the pending list, because that
+run's rounds put its readers in one bank only at 10 banks, and a directed
+case of ours stands in (release notes, Releases 1.3, 2.1 and 3.1). The
+per-branch egress rate is a miss on every product, measured in the [egress
+rate](runs/egress_rate.rst) run.
 
 | Target | Limit | Release 1.3 (run 42) | Release 2.1 (1.2 GHz grade, run 43) | Release 3.1 (48 KB derivative, run 44) |
 |---|---|---|---|---|
@@ -63,7 +63,8 @@ run.
 
 The egress rate row is from `make egress-rate-full` at commit 68a0f91 (40
 seeds a product, 120 drains of each kind); no 16-flit drain lost a cycle, and
-every lost cycle came from a held write. The interface specification
+with no write stream none did. A traced drain lost its cycles in pairs, each
+to a held write that went ahead of a read. The interface specification
 promises 0.95 flits a cycle over drains of 384 flits or more, which `make
 egress-rate` checks. The SRAM views are abstract and typical-only, so the
 SRAM paths, the power and the IR drop are estimates. The IR drop assumes the
