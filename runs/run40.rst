@@ -120,4 +120,4 @@ Not run: the hand-off views, so the LEF was not compared with release 1.2's.
 Run 41 repeated it from a fresh clone of commit d667698 with an empty build folder and an empty HOME: ``make
 signoff-lp`` rebuilt the layout from synthesis to the same final DEF (sha256 5b043c57ebf0070e...), ended ``SIGNOFF
 PASS mcr-lp`` with the record check judged against run 40 (22 of 22 items), and passed every own check, in 21.8
-minutes. The lock check had no ``../shared`` there to compare, and was not applicable.
+minutes. The lock check found no locked copies there to compare, and was not applicable.
