@@ -134,6 +134,11 @@ product.
      - 28 of 30 / 17 of 20
      - not measured
 
+Release run 46 signed off the three products again from a fresh clone of commit 2f4dcc1 with an empty build folder
+and HOME, in 68.9 minutes: each final DEF came out byte for byte as in runs 42 to 44, the record check held every
+main figure to them, and every own check passed, with ``SIGNOFF PASS`` for releases 1.3 and 2.1 and ``SIGNOFF
+OPEN`` for release 3.1 (`release record <../runs/release-1.3.rst>`__).
+
 CI now builds release 1.3's layout through detailed placement in place of release 1.0's, and adds the port cases
 and their failing copies, both egress-rate targets and the one-bank case with its failing runs, 19 steps in all. A
 fresh clone of commit cf52003 with an empty HOME passed all 19 in 30 minutes 31 seconds, against 22 minutes 40
@@ -152,7 +157,6 @@ Open in releases 1.3, 2.1 and 3.1:
 - Release 2.1's setup slack fell from +44.5 to +30.5 ps. Its worst paths now run through the store read, from the
   cached halves through the read order to the descriptor store's address (`Runs 42 to 45 <../runs/run42.rst>`__).
 - clk's skew is 44.3 ps at the slow corner on release 1.3 and 44.8 ps at the fast corner on release 3.1, within 80 ps.
-- None of the three was signed off again from a fresh clone, as releases 1.2 to 3.0 were by their release runs.
 - The SRAM paths, macro power and IR drop are estimates, as before, and DRC ran on the windows that the sign-off
   command draws.
 
