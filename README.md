@@ -37,8 +37,10 @@ and the sign-off command gave `SIGNOFF OPEN`: four items of the locked
 bench's `write_vs_read` run (the run itself, and the coverage, mutant draw
 and gate-level runs that need it) stand on the pending list, because that
 run's rounds put its readers in one bank only at 10 banks, and a directed
-case of ours stands in (release notes, Releases 1.3, 2.1 and 3.1). The
-per-branch egress rate is a miss on every product, measured in the [egress
+case of ours stands in (release notes, Releases 1.3, 2.1 and 3.1). Release
+run 46 at commit 2f4dcc1 repeated all three from a fresh clone on the same
+final DEFs ([release record](runs/release-1.3.rst)). The per-branch egress
+rate is a miss on every product, measured in the [egress
 rate](runs/egress_rate.rst) run.
 
 | Target | Limit | Release 1.3 (run 42) | Release 2.1 (1.2 GHz grade, run 43) | Release 3.1 (48 KB derivative, run 44) |
