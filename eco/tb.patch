@@ -207,7 +207,7 @@
      if (u_reference.errors == 0)
        $display("BENCH PASS");
      else
-@@ -515,6 +538,137 @@
+@@ -515,6 +538,151 @@
      recorded_head.delete();
    endfunction
  
@@ -263,22 +263,31 @@
 +  endtask
 +
 +  // Readers drain one-flit packets on VC 0 whose heads all sit in one bank. Cells are taken row first,
-+  // so one head in ten goes to a reader, turn by turn, and fillers on VCs 1 and 2 of every branch take
-+  // the nine others. Three fillers first empty the free map's list. The fillers leave before the
-+  // readers get their credits, so only VC 0 is due on a reader. The list can hold cells of any column,
-+  // which moves the readers' column from the one asked for but keeps them in one bank. With writes
-+  // set, eight-flit packets to branch 0 on VC 3, held, stream in while the readers drain.
++  // so one head in a row of BANKS goes to a reader, turn by turn, and fillers on VCs 1 and 2 of every
++  // branch take the others. Where that would queue more than 14 fillers on one of them, VC 3 takes
++  // fillers too, on every branch but the write stream's. Three fillers first empty the free map's list.
++  // The fillers leave before the readers get their credits, so only VC 0 is due on a reader. The list
++  // can hold cells of any column, which moves the readers' column from the one asked for but keeps them
++  // in one bank. With writes set, eight-flit packets to branch 0 on VC 3, held, stream in while the
++  // readers drain.
 +  task automatic one_bank_round(input int readers [$], input int packets, input int column, input bit writes);
 +    int filler;
 +    int reader;
++    int banks;
++    int queues;
++    int last_vc;
 +    string names;
 +
 +    names = "";
 +    foreach (readers[n])
 +      names = {names, $sformatf(" %0d", readers[n])};
++    banks = cells / 32;
++    queues = (4 + (readers.size() * packets - 1) * banks + column - readers.size() * packets > 14 * 16) ? (writes ? 23 : 24) : 16;
++    last_vc = (queues > 16) ? 3 : 2;
 +    for (int b = 0; b < 8; b++)
-+      for (int v = 1; v < 3; v++)
-+        empty_credits(b, v);
++      for (int v = 1; v <= last_vc; v++)
++        if (!(v == 3 && b == 0 && writes))
++          empty_credits(b, v);
 +    foreach (readers[n])
 +      empty_credits(readers[n], 0);
 +    if (writes)
@@ -288,23 +297,28 @@
 +    filler = 0;
 +    reader = 0;
 +    for (int n = 0; reader < readers.size() * packets; n++)
-+      if (n >= 3 && (n - 3) % 10 == column) begin
++      if (n >= 3 && (n - 3) % banks == column) begin
 +        send_in_order(0, 0, 8'b1 << readers[reader % readers.size()]);
 +        reader++;
 +      end else begin
-+        send_in_order(1 + (filler / 8) % 2, 0, 8'b1 << (filler % 8));
++        if (filler % queues < 16)
++          send_in_order(1 + (filler % queues) / 8, 0, 8'b1 << ((filler % queues) % 8));
++        else
++          send_in_order(3, 0, 8'b1 << (filler % queues - 16 + (writes ? 1 : 0)));
 +        filler++;
 +      end
 +
 +    // a credit each lets the fillers out, as every flit received returns one
 +    for (int b = 0; b < 8; b++)
-+      for (int v = 1; v < 3; v++) begin
-+        u_downstream.hold[b][v] = 0;
-+        u_downstream.add_credits(b, v, 1);
-+      end
++      for (int v = 1; v <= last_vc; v++)
++        if (!(v == 3 && b == 0 && writes)) begin
++          u_downstream.hold[b][v] = 0;
++          u_downstream.add_credits(b, v, 1);
++        end
 +    for (int b = 0; b < 8; b++)
-+      while ((u_reference.pending_on_vc(b, 1) > 0 || u_reference.pending_on_vc(b, 2) > 0) && cycle < watchdog_cycles)
-+        @(posedge clk);
++      for (int v = 1; v <= last_vc; v++)
++        while (!(v == 3 && b == 0 && writes) && u_reference.pending_on_vc(b, v) > 0 && cycle < watchdog_cycles)
++          @(posedge clk);
 +    clocks(40);
 +
 +    start_gaps();
@@ -345,7 +359,7 @@
    // ---------------------------------------------------------------------------
    // Runs
  
-@@ -1261,6 +1415,104 @@
+@@ -1261,6 +1429,104 @@
      write(A_CAP0, 4);
      note($sformatf("most starts of other VCs while a VC was ready: %0d", u_reference.passed_most));
      check_quiet_state("after the VC 0 stream");
@@ -450,7 +464,7 @@
    endtask
  
    // Link errors and what they leave behind
-@@ -2038,6 +2290,10 @@
+@@ -2038,6 +2304,10 @@
        credit_pulses[v] = 0;
      recorded_branch = -1;
      reader_on = 0;

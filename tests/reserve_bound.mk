@@ -19,31 +19,21 @@ reserve_bound_last = $$(grep -v -e '^- ' -e '^RESERVE BOUND' $(1) | tail -n 1)
 .PHONY: reserve-bound-48k reserve-bound-fails
 
 # A run passes with the bench's own pass, the monitor's closing count, and no line from the monitor that fails.
-# write_vs_read fails on the derivative in its rounds of readers in one bank, which the pending list holds
-# (signoff/pending): there every bench failure must be that one, and the monitor is judged as in the other runs.
-RESERVE_BOUND_PENDING_RUN = write_vs_read
-RESERVE_BOUND_PENDING_FAIL = never met in one bank$$
 reserve-bound-48k: $(D48K_SOURCES) $(ECO_SOURCES)
 	@$(MAKE) $(call reserve_bound_runs,$(RESERVE_BOUND_DIR),$(RESERVE_BOUND_RTL_LIST),$(TB_RUNS))
-	@passed=0; failed=0; pending=0; \
+	@passed=0; failed=0; \
 	for run in $(TB_RUNS); do \
 	  log=$(RESERVE_BOUND_DIR)/runs/$$run.log; last="$(call reserve_bound_last,$$log)"; \
-	  monitor_clean=0; \
-	  if ! grep -q '^RESERVE BOUND FAIL' $$log \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && ! grep -q '^RESERVE BOUND FAIL' $$log \
 	      && grep -q '^RESERVE BOUND checked [1-9][0-9]* edges, .* 0 refusals by the reserve, 0 eligibility mismatches$$' $$log; then \
-	    monitor_clean=1; fi; \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log && [ $$monitor_clean -eq 1 ]; then \
 	    passed=$$((passed + 1)); echo "PASS $$run"; \
-	  elif [ $$run = $(RESERVE_BOUND_PENDING_RUN) ] && [ $$monitor_clean -eq 1 ] && [ "$${last:0:10}" = "BENCH FAIL" ] \
-	      && grep -q 'BENCH FAIL at' $$log && ! grep 'BENCH FAIL at' $$log | grep -q -v -E '$(RESERVE_BOUND_PENDING_FAIL)'; then \
-	    pending=$$((pending + 1)); echo "PENDING $$run: the monitor passes, and the bench fails only with '$(RESERVE_BOUND_PENDING_FAIL)' (signoff/pending)"; \
 	  else \
 	    failed=$$((failed + 1)); \
 	    echo "FAIL $$run: $$(grep -m 1 -e 'BENCH FAIL' -e '^RESERVE BOUND FAIL' $$log || echo "$${last:-no bench verdict}")"; \
 	  fi; \
 	  grep -e '^FIGURE' -e '^RESERVE BOUND [a-z]' $$log | sed 's/^/  /'; \
 	done; \
-	echo "$$passed passed, $$pending pending, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Release 1.2 at 10 banks, where pool_reserve takes the pool down to the cell kept for VC 0. The monitor must report
