@@ -1,5 +1,5 @@
-# Directed case of the egress flit counter past bit 21, on release 1.2, the 1.2 GHz grade and the 48 KB
-# derivative, and on mutant 100 of release 1.2's draw
+# Directed case of the egress flit counter past bit 21, on release 1.3, the 1.2 GHz grade and the 48 KB
+# derivative, and on mutant 100 of the draws of release 1.2 and of the derivative
 
 COUNTER_CASE_DIR = build/counter_case
 COUNTER_CASE_BENCH = $(filter-out %/tb_mcr.sv,$(ECO_TB_FILES)) tests/cases/tb_counter_wrap.sv
@@ -37,19 +37,27 @@ counter-case: $(ECO_SOURCES) $(D48K_SOURCES)
 	[ $$failed -eq 0 ]
 
 # The mutant counts as caught only when its copy was written, the simulator ran and the case reached its own
-# verdict of BENCH FAIL. A copy that is not written or a run that stops short counts as missed.
-counter-case-mutant: $(ECO_SOURCES)
-	@folder=$(COUNTER_CASE_DIR)/mutant_$(COUNTER_CASE_MUTANT); log=$$folder/case.log; start=$$(date +%s); \
-	rm -rf $$folder; \
-	if python3 -B tests/mutant_copy.py $(COUNTER_CASE_MUTANT) $$folder --rtl $(ECO_SRC)/rtl; then \
-	  $(call counter_case_run,$$folder/mcr.f,$(TB_PERIOD_NS),$$log); status=$$?; \
-	else \
-	  mkdir -p $$folder; echo "no copy of mutant $(COUNTER_CASE_MUTANT)" > $$log; status=1; \
-	fi; \
-	seconds=$$(( $$(date +%s) - start )); last="$(call counter_case_last,$$log)"; \
-	grep -e '^CASE ' -e '^BENCH FAIL at' $$log | head -5 | sed 's/^/  /'; \
-	if [ $$status -eq 0 ] && [ "$${last:0:10}" = "BENCH FAIL" ]; then \
-	  echo "CAUGHT $(COUNTER_CASE_MUTANT) in $$seconds s"; \
-	else \
-	  echo "MISSED $(COUNTER_CASE_MUTANT): $$last"; exit 1; \
-	fi
+# verdict of BENCH FAIL. A copy that is not written or a run that stops short counts as missed. It is made on release
+# 1.3's RTL and on the derivative's, whose draw left it too. One entry a copy, NAME:RTL_FOLDER.
+COUNTER_CASE_MUTANT_RUNS = release:$(ECO_SRC)/rtl d48k:$(D48K_SRC)/rtl
+counter-case-mutant: $(ECO_SOURCES) $(D48K_SOURCES)
+	@caught=0; missed=0; \
+	for run in $(COUNTER_CASE_MUTANT_RUNS); do \
+	  name=$${run%%:*}; rtl=$${run#*:}; \
+	  folder=$(COUNTER_CASE_DIR)/mutant_$(COUNTER_CASE_MUTANT)/$$name; log=$$folder/case.log; start=$$(date +%s); \
+	  rm -rf $$folder; \
+	  if python3 -B tests/mutant_copy.py $(COUNTER_CASE_MUTANT) $$folder --rtl $$rtl; then \
+	    $(call counter_case_run,$$folder/mcr.f,$(TB_PERIOD_NS),$$log); status=$$?; \
+	  else \
+	    mkdir -p $$folder; echo "no copy of mutant $(COUNTER_CASE_MUTANT)" > $$log; status=1; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); last="$(call counter_case_last,$$log)"; \
+	  grep -e '^CASE ' -e '^BENCH FAIL at' $$log | head -5 | sed 's/^/  /'; \
+	  if [ $$status -eq 0 ] && [ "$${last:0:10}" = "BENCH FAIL" ]; then \
+	    caught=$$((caught + 1)); echo "CAUGHT $(COUNTER_CASE_MUTANT) on $$name in $$seconds s"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED $(COUNTER_CASE_MUTANT) on $$name: $$last"; \
+	  fi; \
+	done; \
+	echo "$$caught caught, $$missed missed"; \
+	[ $$missed -eq 0 ]

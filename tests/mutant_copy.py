@@ -5,6 +5,8 @@ with --rtl. Each changes one line of the arbiter in every bank, and mutant 100 o
 applies to that copy too, in one counter only. The mutants named 1200-N are survivors
 of the 1.2 GHz grade's draw and apply to --rtl grade/rtl, each in the one instance that the draw named.
 Those named lp-N are survivors of mcr-lp's draw and apply to --rtl build/lp/src/rtl in the same way.
+Those named 48k-N are survivors of the 48 KB derivative's draw, the same changes as lp-19 and lp-29, and
+apply to --rtl build/d48k/src/rtl; its survivors 93, 94 and 100 are the changes of those names above.
 
 With --lockstep the copy is built twice, unchanged and mutated, under module names of their own, and
 a wrapper named mcr runs both on the same inputs. The bench sees the unchanged outputs, and the
@@ -274,6 +276,8 @@ MUTANTS = {
     "lp-19": lp_19,
     "lp-29": lp_29,
     "lp-102": lp_102,
+    "48k-19": lp_19,
+    "48k-29": lp_29,
     "before-credit-edge": before_credit_edge,
     "before-store-halves": before_store_halves,
 }
@@ -311,8 +315,11 @@ def ports(top):
 
 def lockstep_wrapper(top):
     found = ports(top)
+    banks = re.search(r"^\s*parameter\s+BANKS\s*=\s*(\d+)", top, re.M)
+    if banks is None:
+        sys.exit("mutant_copy: could not read the bank count of mcr")
     lines = ["// Both copies of mcr on the same inputs; the bench sees the unchanged one", "module mcr #(",
-             "  parameter BANKS = 10", ") ("]
+             f"  parameter BANKS = {banks.group(1)}", ") ("]
     lines += [f"  {direction} {width or ''} {name}{',' if n + 1 < len(found) else ''}"
               for n, (direction, width, name) in enumerate(found)]
     lines += [");", ""]
