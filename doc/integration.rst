@@ -22,7 +22,7 @@ same outline, pins, ports, registers, clocks and constraints. An upstream that k
 no change at the ports: only a head sent without a credit, at the edge after the one that took its VC's last
 credit, is now dropped as ``NO_CREDIT``, as the interface specification (Admission) has it. The figures are from the
 sign-off and own checks of runs 42, 43 and 44 (`Runs 42 to 45 <../runs/run42.rst>`__), each against the release it
-replaces.
+replaces. Run 47 signed release 3.1 off on run 44's layout with the same figures (`Run 47 <../runs/run47.rst>`__).
 
 .. list-table::
    :header-rows: 1

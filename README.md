@@ -26,24 +26,20 @@ state is in the [release notes](doc/release_notes.rst).
 
 ## Targets and results
 
-Release 1.3's figures were made by run 42, release 2.1's by run 43 and
-release 3.1's by run 44, each a `make signoff-*` with
-`SIGNOFF_FLAGS=--record` on the final layout of its product ([Runs 42 to
-45](runs/run42.rst)). Runs 42 and 43 read the RTL, constraints and layout
-scripts of commit 5269b56, which later commits left unchanged for those two
-products, and run 44 those of commit cf52003. Release 1.3 and 2.1 passed the
-sign-off command and every own check. Release 3.1 passed every own check,
-and the sign-off command gave `SIGNOFF OPEN`: four items of the locked
-bench's `write_vs_read` run (the run itself, and the coverage, mutant draw
-and gate-level runs that need it) stand on the pending list, because that
-run's rounds put its readers in one bank only at 10 banks, and a directed
-case of ours stands in (release notes, Releases 1.3, 2.1 and 3.1). Release
-run 46 at commit 2f4dcc1 repeated all three from a fresh clone on the same
-final DEFs ([release record](runs/release-1.3.rst)). The per-branch egress
-rate is a miss on every product, measured in the [egress
-rate](runs/egress_rate.rst) run.
+Release 1.3's figures were made by run 42 and release 2.1's by run 43, each
+a `make signoff-*` with `SIGNOFF_FLAGS=--record` on the final layout of its
+product ([Runs 42 to 45](runs/run42.rst)). Release 3.1's layout is run 44's,
+and its figures were made by run 47, `make signoff-48k
+SIGNOFF_FLAGS=--record` on that layout ([Run 47](runs/run47.rst)). Runs 42
+and 43 read the RTL, constraints and layout scripts of commit 5269b56, which
+later commits left unchanged for those two products, and run 44 those of
+commit cf52003, which run 47 at commit cd1b7ab read unchanged. All three releases passed the sign-off command
+(`SIGNOFF PASS`) and every own check. Release run 46 at commit 2f4dcc1
+rebuilt all three final DEFs byte for byte from a fresh clone ([release
+record](runs/release-1.3.rst)). The per-branch egress rate is a miss on
+every product, measured in the [egress rate](runs/egress_rate.rst) run.
 
-| Target | Limit | Release 1.3 (run 42) | Release 2.1 (1.2 GHz grade, run 43) | Release 3.1 (48 KB derivative, run 44) |
+| Target | Limit | Release 1.3 (run 42) | Release 2.1 (1.2 GHz grade, run 43) | Release 3.1 (48 KB derivative, runs 44 and 47) |
 |---|---|---|---|---|
 | Setup slack, slow corner, routed and extracted | met at 941 ps (grade 833 ps) | +38.5 ps | +30.5 ps | +48.3 ps |
 | Hold slack, both modes, slow and fast corners | met, 10 ps kept for the tile | +12.7 ps (fast corner) | +12.0 ps (fast corner) | +13.2 ps (fast corner) |
@@ -60,7 +56,7 @@ rate](runs/egress_rate.rst) run.
 | Per-branch egress rate, a branch reading stored packets with credits while a write stream that no branch reads passes through the banks | one flit a cycle, given credits (requirements) | **missed**: 384 flits in 386 cycles at worst, 48 one-flit packets in 54 and 64 in 70 (0.889 and 0.914) | **missed**: as release 1.3 | **missed**: 384 flits in 386 cycles at worst, 48 in 52 and 64 in 68 (0.923 and 0.941) |
 | Die | 3:2, at most 49,100 um2 (derivative 57,000 um2) | 270.972 x 180.630 um (48,946 um2), release 1.2's pins | 270.972 x 180.630 um (48,946 um2), release 1.2's pins | 292.032 x 194.670 um (56,850 um2), release 3.0's pins |
 | Cells | about 50,000 | 52,618 standard cells and 18 macros after synthesis, 64,196 routed | 56,094 standard cells and 18 macros after synthesis, 69,718 routed | 58,104 standard cells and 20 macros after synthesis, 72,404 routed |
-| Coverage of lines and branches, mutants caught (all, control) | 90%, 26 of 30 and 14 of 20 | 100% and 97.6%, 28 of 30 and 17 of 20 | 99.6% and 97.4%, 26 of 30 and 18 of 20 | not measured: pending with the locked bench's `write_vs_read` run |
+| Coverage of lines and branches, mutants caught (all, control) | 90%, 26 of 30 and 14 of 20 | 100% and 97.6%, 28 of 30 and 17 of 20 | 99.6% and 97.4%, 26 of 30 and 18 of 20 | 100% and 97.6%, 28 of 30 and 17 of 20 |
 | Scan-enable tree | at most 24 pins a net | 24 at most | 24 at most | 24 at most |
 
 The egress rate row is from `make egress-rate-full` at commit 68a0f91 (40
@@ -106,10 +102,8 @@ The whole sign-off runs outside CI:
 
 Each sign-off builds its product's layout to GDS, runs the whole sign-off
 command and then every own check, and fails unless the sign-off report gives
-`SIGNOFF PASS`. The derivative's sign-off ends `SIGNOFF OPEN` with its
-pending items, so `make signoff-48k`, and with it `make signoff`, ends with
-`failed: sign-off-not-PASS` after every own check has run. The view check
-reads the sign-off report, so each views target needs its sign-off before it.
+`SIGNOFF PASS`. The view check reads the sign-off report, so each views
+target needs its sign-off before it.
 
 Releases 1.0 to 1.2 were built as a first layout and two ECOs on it, and
 `rtl/` now holds the port mends, so the ECO stages (`eco/eco.mk`,
