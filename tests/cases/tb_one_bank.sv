@@ -428,8 +428,8 @@ module tb_one_bank;
   endfunction
 
   // Readers drain one-flit VC 0 packets whose heads sit every BANKS cells, turn by turn, so that all
-  // their heads are in bank `column`. With +spread=1 the heads sit every 10 cells, as in the locked
-  // bench. The fillers leave before the readers get their credits, so only VC 0 is due on a reader.
+  // their heads are in bank `column`. With +spread=1 the heads sit every 10 cells, in one bank only at
+  // 10 banks. The fillers leave before the readers get their credits, so only VC 0 is due on a reader.
   // With writes set, eight-flit packets to branch 0 on VC 3, held, stream in while the readers drain.
   task automatic round(input int number, input int readers [$], input int packets, input int column, input bit writes);
     int spacing;
