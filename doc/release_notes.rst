@@ -132,14 +132,14 @@ four beside its RTL under the locked bench with no output differing.
      - 28 of 30 / 17 of 20
      - 28 of 30 / 17 of 20
 
-Release run 46 ran ``make signoff`` again from a fresh clone of commit 2f4dcc1 with an empty build folder
-and HOME, in 68.9 minutes: each final DEF came out byte for byte as in runs 42 to 44, the record check held every
-main figure to them, and every own check passed (`release record <../runs/release-1.3.rst>`__).
+Release run 48 ran ``make signoff`` from a fresh clone of commit 3516afe with an empty build folder and HOME, in
+67 minutes: each final DEF came out byte for byte as in runs 42, 43 and 44, the record check held every main figure
+to runs 42, 43 and 47, and all three products ended ``SIGNOFF PASS`` with every own check. ``make signoff
+SIGNOFF_FLAGS=--release`` then passed on the same layouts (`release record <../runs/release-1.3.rst>`__).
 
 CI now builds release 1.3's layout through detailed placement in place of release 1.0's, and adds the port cases
 and their failing copies, both egress-rate targets and the one-bank case with its failing runs, 19 steps in all. A
-fresh clone of commit cf52003 with an empty HOME passed all 19 in 30 minutes 31 seconds, against 22 minutes 40
-seconds for the 15 steps before.
+fresh clone of commit 3516afe with an empty HOME passed all 19 in 27 minutes 23 seconds.
 
 Open in releases 1.3, 2.1 and 3.1:
 

@@ -106,4 +106,5 @@ Other runs
 - A copy of the derivative's RTL with the reserve removed (``pool_ok`` reduced to a free cell) passed all 12 runs
   of the bench in the simulator, so the monitor is still what shows that the reserve's states are not reached.
 
-Not run: a new layout (none was needed), the full sign-off of the other products, and a run from a fresh clone.
+Not run in run 47: a new layout (none was needed), the full sign-off of the other products, and a run from a fresh
+clone. Release run 48 then made the last two (``runs/release-1.3.rst``).

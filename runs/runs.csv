@@ -46,3 +46,4 @@ run,netlist,stage_reached,setup_worst_slack_ps,setup_tns_ps,hold_worst_slack_ps,
 45,"53,216 cells, 8,635 registers","sign-off, both modes, and every own check (SIGNOFF PASS mcr-lp, --record)",42.0,0.0,10.9,0,0,23856,"mcr-lp with the port mends and its read-gate cover widened to the new store read (163c8a3); power 91.3 mW (runs/run42.rst)"
 46,"as runs 42 to 44","release run of releases 1.3, 2.1 and 3.1 from a fresh clone with an empty build folder and HOME (SIGNOFF PASS mcr and mcr-1200, SIGNOFF OPEN mcr-48k, record checks 22 of 22)",38.5,0.0,12.7,0,0,23831,"make signoff at 2f4dcc1 rebuilt runs 42, 43 and 44's final DEFs byte for byte and passed every own check in 68.9 minutes; the derivative's target failed on its open sign-off (runs/release-1.3.rst)"
 47,"as run 44","sign-off, both modes, and every own check on run 44's layout with the locked bench's mended rounds (SIGNOFF PASS mcr-48k, --record)",48.3,0.0,13.2,0,0,27665,"release 3.1 signed off: the locked bench's one-bank rounds now place the heads one cell in BANKS (cd1b7ab), the pending list is empty, coverage 100% and 97.6%, mutants 28 of 30 and 17 of 20 (runs/run47.rst)"
+48,"as runs 42, 43 and 44","release run of releases 1.3, 2.1 and 3.1 from a fresh clone with an empty build folder and HOME, then under the release bars (SIGNOFF PASS mcr, mcr-1200 and mcr-48k, record checks 22 of 22)",38.5,0.0,12.7,0,0,23831,"make signoff at 3516afe rebuilt the three final DEFs byte for byte and passed every sign-off and own check in 67 minutes; make signoff SIGNOFF_FLAGS=--release on the same layouts passed in 55 (runs/release-1.3.rst)"

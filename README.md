@@ -34,9 +34,9 @@ SIGNOFF_FLAGS=--record` on that layout ([Run 47](runs/run47.rst)). Runs 42
 and 43 read the RTL, constraints and layout scripts of commit 5269b56, which
 later commits left unchanged for those two products, and run 44 those of
 commit cf52003, which run 47 at commit cd1b7ab read unchanged. All three releases passed the sign-off command
-(`SIGNOFF PASS`) and every own check. Release run 46 at commit 2f4dcc1
-rebuilt all three final DEFs byte for byte from a fresh clone ([release
-record](runs/release-1.3.rst)). The per-branch egress rate is a miss on
+(`SIGNOFF PASS`) and every own check. Release run 48 at commit 3516afe
+repeated all three from a fresh clone with `make signoff`, on the same final
+DEFs rebuilt byte for byte ([release record](runs/release-1.3.rst)). The per-branch egress rate is a miss on
 every product, measured in the [egress rate](runs/egress_rate.rst) run.
 
 | Target | Limit | Release 1.3 (run 42) | Release 2.1 (1.2 GHz grade, run 43) | Release 3.1 (48 KB derivative, runs 44 and 47) |
